@@ -343,8 +343,11 @@ Resets
 
 Each reset input passes a two-flop reset synchronizer (``wrb_reset_sync``) in its own domain, which
 asserts and releases on that domain's clock edges, so every port output changes only on a clock edge
-(R8). All flops reset synchronously, because the ASAP7 scan flops have no reset pin. Every clock gate's
-enable includes its domain's reset, so gated registers clear as well (R7).
+(R8). All flops reset synchronously, because the ASAP7 scan flops have no reset pin. Every clock gate in
+front of a register that holds state includes its domain's reset in its enable, so gated registers clear as
+well (R7). The gates of the partition's lane port registers are the exception: those registers hold only
+payload, slot and position fields that are read where the reset lane valid bit is set, and the reset term
+would cost about 30 ps of the 279 ps that the input budget leaves inside the partition.
 
 The core has one reset synchronizer, in the top. Each partition registers the top's synchronized reset
 once at its ``rst_n`` port, so partition logic enters and leaves reset one edge after the top.
