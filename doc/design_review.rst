@@ -124,8 +124,9 @@ Second review
        partition, and the warp can be released with the old payload in lane 0.
      - high
      - A stray is discarded at admission. It is popped and counted, and it sends no partition valid and
-       adds nothing to the occupancy copy. A stray that still waits behind a held lane when its slot is
-       armed again is taken into the new warp, whose outcome is then undefined.
+       adds nothing to the occupancy copy. The tail entry of each ingress buffer keeps a flag that is set
+       in any cycle in which its slot is unarmed, so a stray that waits behind a held lane until the
+       notify arms its slot is discarded too.
      - ``stray``
    * - S3
      - ``rst_n`` rises, and the core stays in reset for two or three more cycles. A caller that leaves

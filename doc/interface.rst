@@ -487,7 +487,7 @@ These are the figures that verification checks. ``RESET_DELAY``, ``START_WAIT``,
      - A notify with an empty mask taken at edge T gives a restored warp sampled at edge T + 8, without
        contention.
    * - ``RESET_DELAY``
-     - 2 edges
+     - 3 edges
      - From the edge at which the core reset synchronizer first samples ``rst_n`` low to the first edge
        that clears the top's flops (see Resets).
    * - ``START_WAIT``
@@ -533,7 +533,7 @@ again. With D = ``RESET_DELAY``:
    * - B + D
      - The core is out of reset. A register request that is held is made from this edge on.
    * - B + D + ``START_WAIT``
-     - ``ret_ready`` rises (edge B + 6 with the values above), when the accept enable is 1.
+     - ``ret_ready`` rises (edge B + 7 with the values above), when the accept enable is 1.
 
 Notifies are taken from the first cycle in which ``ret_ready`` is high and ignored before it. Every lane
 and notify taken before the reset is dropped, unless its restored warp left the pins before edge A + D,
@@ -576,12 +576,11 @@ Where requests meet
        the queue is free. Each lane with another ahead of it in the queue is written and counted one
        cycle later.
    * - a notify and a return for one slot in one cycle
-     - The return is a stray. It is discarded and counted if it reaches admission in the cycle after it
-       is presented. If it waits behind a held lane in its ingress buffer until the slot is armed, it is
-       taken as a lane of the new warp, and the outcome for that slot is undefined.
+     - The return is a stray. It is discarded and counted. A lane is a stray when its slot is not armed
+       at the top in any cycle that it spends in its ingress buffer, so a return that waits behind a held
+       lane until the notify has armed the slot is still discarded.
    * - a return before its slot's notify
-     - As for one cycle, it is a stray that is discarded and counted when it reaches admission before
-       the slot is armed at the top.
+     - As for one cycle, it is a stray that is discarded and counted.
    * - a notify for a slot armed at the top
      - Counted in ERRORS. The notify takes effect, the slot restarts with the new mask, and the outcome
        for that slot is undefined until it is released. Other slots are not affected.

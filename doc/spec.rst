@@ -227,8 +227,11 @@ A lane is taken into the two-entry ingress buffer of its bus lane at its transfe
 the admission logic is not in the ready path (R3). In every cycle the head of each ingress
 buffer is handled in one of three ways:
 
-* A head whose slot is not armed at the top is a stray. It is popped and counted as an error, and it
-  sends no partition valid and adds nothing to the occupancy copy.
+* A head whose slot is not armed at the top, or was not armed in some cycle while the lane waited in
+  the buffer, is a stray. It is popped and counted as an error, and it sends no partition valid and adds
+  nothing to the occupancy copy. The tail entry of each buffer keeps a flag that is set in any cycle in
+  which its slot is unarmed, so a stray that waits behind a held lane is still discarded after a notify
+  arms its slot.
 * Any other head requests its global position g, the original lane, in partition g[4:2] at position
   g[1:0]. It is granted and popped when the staging queue of g will have room.
 * A head that requests and is not granted is held, and the cycle counts in the held cycle counter.
@@ -237,7 +240,9 @@ Granted lanes go to all eight partitions on the broadcast (``ln_pos``, ``ln_slot
 ``ln_valid`` differs by partition, so a partition needs no identity input. Lanes that request one
 position in one cycle are ranked in a rotating bus-lane order. A 4-bit start pointer advances by one in
 every cycle, and lane i ranks before lane j when (i - start) mod 16 < (j - start) mod 16. A lane is
-granted when its rank is below the room of its position.
+granted when its rank is below the room of its position. Strays take part in the rank in the cycle in
+which they are discarded, so that the armed lookup runs beside the rank and not in front of it. A lane
+ranked behind a stray can therefore wait one cycle longer, which happens only after a protocol error.
 
 Occupancy copy
 ~~~~~~~~~~~~~~
@@ -247,7 +252,7 @@ have room when the lane lands, and a queue can never overflow. For each of the 3
 C, the occupancy that the queue will have when this cycle's grants land::
 
     room   = STAGE_DEPTH - C + [C > 0]
-    grants = min(requests, room)
+    grants = lanes granted to the position, at most room
     C'     = C - [C > 0] + grants
 
 Let Q(e) be the entries of a queue just after edge e. Lanes granted in cycle t are registered at the
