@@ -1,0 +1,135 @@
+include tools/tools.mk
+
+THREADS ?= 6
+BUILD := build
+LIBERTY_DIR := $(BUILD)/synth_lib
+KIT_LIBERTY := /opt/orfs/flow/platforms/asap7/lib/NLDM
+
+PART_STAGES := floorplan power scan_swap global_place scan_stitch detail_place
+PART_ABSTRACT_FROM := detail_place
+TOP_STAGES := floorplan pdn place groute
+
+.DEFAULT_GOAL := all
+.PHONY: all synth wrb_part wrb_top abstract ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: synth wrb_part wrb_top
+
+# Every target depends on a key, a file of checksums over all that it reads. A key is written again only when its
+# content changes, so make goes by content: a fresh checkout over a kept build folder redoes nothing.
+define write_key
+@mkdir -p $(@D)
+@{ $(1); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+TIMER = $(if $(wildcard /usr/bin/time),/usr/bin/time -f "%e s %M kB" -o $(1).time)
+
+# slow, typical and fast Liberty of the kit, unpacked
+liberty_groups = INVBUF_$(1)_$(2)_nldm_220122 SIMPLE_$(1)_$(2)_nldm_211120 AO_$(1)_$(2)_nldm_211120 \
+  OA_$(1)_$(2)_nldm_211120 SEQ_$(1)_$(2)_nldm_220123
+LIBERTY := $(foreach corner,SS TT FF,$(foreach vt,RVT LVT SLVT, \
+  $(patsubst %,$(LIBERTY_DIR)/asap7sc7p5t_%.lib,$(call liberty_groups,$(vt),$(corner))))) \
+  $(LIBERTY_DIR)/fakeregfile_64x64.lib
+
+$(LIBERTY_DIR)/%.lib: $(KIT_LIBERTY)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(LIBERTY_DIR)/%.lib: $(KIT_LIBERTY)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# synthesis at the slow corner, from the sources that each level's design file lists
+design_files = $(filter-out rtl/models/%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
+PART_RTL := $(call design_files,designs/wrb_part.json)
+TOP_RTL := $(call design_files,designs/wrb_top.json)
+ELAB_LIBERTY := $(LIBERTY_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(LIBERTY_DIR)/fakeregfile_64x64.lib
+
+# level, design, sources, hardened blocks
+define synth_rules
+$(BUILD)/synth_$(1)/$(2).key: FORCE $(SYNTH_SCRIPT) flow/common/settings.tcl constraints/$(2)_func.sdc | $(LIBERTY)
+	$$(call write_key,$(SYNTH_ELAB) --top $(2) $(foreach box,$(4),--blackbox $(box)) $(addprefix --lib ,$(ELAB_LIBERTY)) \
+	  -o /dev/stdout $(3) 2>/dev/null | grep -v generated-by | sha1sum; \
+	  sha1sum $(SYNTH_SCRIPT) flow/common/settings.tcl constraints/$(2)_func.sdc)
+
+$(BUILD)/synth_$(1)/$(2).v: $(BUILD)/synth_$(1)/$(2).key
+	$(call TIMER,$(BUILD)/synth_$(1)/synth) env DESIGN=$(2) OUT_DIR=$(BUILD)/synth_$(1) THREADS=$(THREADS) \
+	  BLACKBOX="$(4)" SDC=constraints/$(2)_func.sdc RTL_FILES="$(3)" \
+	  $(SYNTH) $(SYNTH_SCRIPT) > $(BUILD)/synth_$(1)/synth.log 2>&1 || { tail -20 $(BUILD)/synth_$(1)/synth.log; exit 1; }
+endef
+
+$(eval $(call synth_rules,part,wrb_part,$(PART_RTL),))
+$(eval $(call synth_rules,top,wrb_top,$(TOP_RTL),wrb_part))
+
+synth: $(BUILD)/synth_part/wrb_part.v $(BUILD)/synth_top/wrb_top.v
+
+# Layout stages: flow/LEVEL/STAGE.tcl runs in the router with BUILD_DIR set, reads the previous stage's
+# checkpoint from it and writes STAGE.odb there. Its key holds the previous key and the scripts.
+FLOW_COMMON = flow/common/*.tcl flow/scan/*.tcl
+
+# level, stage, previous key, previous target, other inputs
+define stage_rules
+$(BUILD)/$(1)/$(2).key: FORCE $(3) | $(4) $(5)
+	$$(call write_key,cat $(3); sha1sum $(FLOW_COMMON) flow/$(1)/$(2).tcl constraints/$(1)_*.sdc $(5))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key | $(4)
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	$(call TIMER,$(BUILD)/$(1)/logs/$(2)) env BUILD_DIR=$(BUILD)/$(1) $($(1)_ENV) \
+	  $(ROUTER) -log $(BUILD)/$(1)/logs/$(2).log flow/$(1)/$(2).tcl > /dev/null \
+	  || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+
+$(1)-$(2): $(BUILD)/$(1)/$(2).odb
+.PHONY: $(1)-$(2)
+endef
+
+# level, stages; the first stage starts from the synthesized netlist
+define level_rules
+$(eval $(call stage_rules,$(1),$(firstword $(2)),$(BUILD)/synth_$(3)/$(1).key,$(BUILD)/synth_$(3)/$(1).v,$(4)))
+$(foreach i,$(wordlist 2,$(words $(2)),$(shell seq $(words $(2)))), \
+  $(eval $(call stage_rules,$(1),$(word $(i),$(2)),$(BUILD)/$(1)/$(word $(shell expr $(i) - 1),$(2)).key, \
+    $(BUILD)/$(1)/$(word $(shell expr $(i) - 1),$(2)).odb,)))
+endef
+
+# partition abstract for the top: LEF, and Liberty at each corner in a session of its own
+PART_ABSTRACT := $(BUILD)/wrb_part/abstract
+PART_VIEWS := $(PART_ABSTRACT)/wrb_part.lef $(PART_ABSTRACT)/wrb_part_SS.lib $(PART_ABSTRACT)/wrb_part_TT.lib \
+  $(PART_ABSTRACT)/wrb_part_FF.lib
+
+wrb_part_ENV := NETLIST=$(BUILD)/synth_part/wrb_part.v SDC=constraints/wrb_part_func.sdc
+wrb_top_ENV := NETLIST=$(BUILD)/synth_top/wrb_top.v SDC=constraints/wrb_top_func.sdc \
+  PART_LEF=$(PART_ABSTRACT)/wrb_part.lef PART_LIB=$(PART_ABSTRACT)/wrb_part_SS.lib
+
+$(eval $(call level_rules,wrb_part,$(PART_STAGES),part,))
+$(eval $(call level_rules,wrb_top,$(TOP_STAGES),top,$(PART_VIEWS)))
+
+$(PART_ABSTRACT)/abstract.key: FORCE $(BUILD)/wrb_part/$(PART_ABSTRACT_FROM).key
+	$(call write_key,cat $(BUILD)/wrb_part/$(PART_ABSTRACT_FROM).key; sha1sum $(FLOW_COMMON) flow/wrb_part/abstract.tcl constraints/wrb_part_func.sdc)
+
+$(PART_ABSTRACT)/wrb_part.lef: $(PART_ABSTRACT)/abstract.key | $(BUILD)/wrb_part/$(PART_ABSTRACT_FROM).odb
+	$(call TIMER,$(PART_ABSTRACT)/lef) env BUILD_DIR=$(BUILD)/wrb_part SOURCE=$(PART_ABSTRACT_FROM) VIEW=lef \
+	  $(ROUTER) -log $(PART_ABSTRACT)/lef.log flow/wrb_part/abstract.tcl > /dev/null || { tail -20 $(PART_ABSTRACT)/lef.log; exit 1; }
+
+$(PART_ABSTRACT)/wrb_part_%.lib: $(PART_ABSTRACT)/abstract.key | $(BUILD)/wrb_part/$(PART_ABSTRACT_FROM).odb
+	$(call TIMER,$(PART_ABSTRACT)/$*) env BUILD_DIR=$(BUILD)/wrb_part SOURCE=$(PART_ABSTRACT_FROM) VIEW=$* \
+	  $(ROUTER) -log $(PART_ABSTRACT)/$*.log flow/wrb_part/abstract.tcl > /dev/null || { tail -20 $(PART_ABSTRACT)/$*.log; exit 1; }
+
+abstract: $(PART_VIEWS)
+
+wrb_part: $(BUILD)/wrb_part/$(lastword $(PART_STAGES)).odb abstract
+wrb_top: $(BUILD)/wrb_top/$(lastword $(TOP_STAGES)).odb
+
+# continuous integration: sources and bench of both levels, the partition through global placement, and the
+# constraints of both levels on what was placed or synthesized
+ci:
+	$(SIGNOFF) run signoff/wrb_part.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/wrb_top.toml --only lock,design,bench
+	$(MAKE) wrb_part-global_place
+	$(SIGNOFF) run signoff/wrb_part.toml --early $(BUILD)/wrb_part/global_place.def
+	$(MAKE) $(BUILD)/synth_top/wrb_top.v
+	$(SIGNOFF) run signoff/wrb_top.toml --early $(BUILD)/synth_top/wrb_top.v
+
+clean:
+	rm -rf $(BUILD)/synth_part $(BUILD)/synth_top $(BUILD)/wrb_part $(BUILD)/wrb_top
+
+FORCE:

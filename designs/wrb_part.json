@@ -1,0 +1,79 @@
+{
+  "top": "wrb_part",
+  "files": [
+    "rtl/wrb_pkg.sv",
+    "rtl/wrb_clock_gate.sv",
+    "rtl/wrb_sync.sv",
+    "rtl/wrb_reset_sync.sv",
+    "rtl/wrb_sram_64x64.sv",
+    "rtl/wrb_position.sv",
+    "rtl/wrb_slot_table.sv",
+    "rtl/wrb_readout.sv",
+    "rtl/wrb_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "wrb_tb",
+    "files": [
+      "rtl/wrb_ingress.sv",
+      "rtl/wrb_admit.sv",
+      "rtl/wrb_notify.sv",
+      "rtl/wrb_release.sv",
+      "rtl/wrb_regs.sv",
+      "rtl/wrb_regport.sv",
+      "rtl/wrb_top.sv",
+      "tb/wrb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=collisions +seed=2",
+      "+test=masks +seed=3",
+      "+test=latency +seed=4",
+      "+test=reuse +seed=5",
+      "+test=enables +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=reg_reset +seed=8",
+      "+test=ack_reset +seed=9",
+      "+test=stray +seed=10",
+      "+test=depth +seed=11"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_part0"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/wrb_model.py",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/wrb_part_func.sdc",
+      "constraints/wrb_part_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

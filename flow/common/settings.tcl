@@ -1,0 +1,72 @@
+# kit
+set platform_dir /opt/orfs/flow/platforms/asap7
+set liberty_dir build/synth_lib
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $platform_dir/lef/fakeregfile_64x64.lef]
+set site asap7sc7p5t
+set rc_tcl $platform_dir/setRC.tcl
+
+# libraries by corner
+# The register file comes last because the first file sets the units (ps and fF), and it is typical only.
+set vt_flavours {RVT LVT SLVT}
+foreach corner {SS TT FF} {
+  set liberty($corner) {}
+  foreach vt $vt_flavours {
+    lappend liberty($corner) \
+      $liberty_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib \
+      $liberty_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib \
+      $liberty_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib \
+      $liberty_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib \
+      $liberty_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  lappend liberty($corner) $liberty_dir/fakeregfile_64x64.lib
+}
+set slow_libs $liberty(SS)
+
+# netlists and views between the levels
+set netlist(wrb_part) build/synth_part/wrb_part.v
+set netlist(wrb_top) build/synth_top/wrb_top.v
+set abstract_dir build/wrb_part/abstract
+
+# synthesis and repair
+# Flops without a scan twin are barred, so every register maps to DFFHQN and can become an SDFH.
+set dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL*
+  SDF* ICG*
+}
+
+# partition floorplan
+set core_margin 1.08
+set utilization 0.53
+set aspect_ratio [expr {168.0 / 64.0}]
+set macro_halo 1.0
+set macro_channel 10.0
+set pin_layers {M3 M5}
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# partition power grid: rails on M1 and M2, straps on M5 and M6, whose M6 straps are the pins that the top reaches
+set rail_width 0.018
+set straps {
+  M5 {width 0.12 spacing 0.072 pitch 5.4 offset 2.7}
+  M6 {width 0.288 spacing 0.096 pitch 5.4 offset 2.7}
+}
+set strap_guard 0.1
+
+# scan
+set scan_swap {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+set scan_chain_limit 500
+
+# partition placement
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.62

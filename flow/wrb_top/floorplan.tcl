@@ -1,0 +1,200 @@
+source [file join [file dirname [file dirname [info script]]] common settings.tcl]
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $::env(PART_LEF)
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_liberty $::env(PART_LIB)
+read_verilog $::env(NETLIST)
+link_design wrb_top
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+
+proc um {value} {
+  return [format %.3f [expr {double($value) / $::dbu}]]
+}
+
+proc lcm {a b} {
+  set x $a
+  set y $b
+  while {$y != 0} {
+    set t [expr {$x % $y}]
+    set x $y
+    set y $t
+  }
+  return [expr {$a / $x * $b}]
+}
+
+# partitions by index
+set parts [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {^u_part(\d+)$} [$inst getName] -> index]} {
+    dict set parts $index $inst
+  }
+}
+if {[lsort -integer [dict keys $parts]] ne {0 1 2 3 4 5 6 7}} {
+  error "expected partitions u_part0 to u_part7, found [lsort [dict keys $parts]]"
+}
+set part_master [[dict get $parts 0] getMaster]
+set part_width [$part_master getWidth]
+set part_height [$part_master getHeight]
+
+# partitions sit on a common step of the vertical tracks, so their pins stay on the top's tracks
+set step 1
+foreach name {M3 M5 M7} {
+  set step [lcm $step [[$tech findLayer $name] getPitch]]
+}
+
+# channel: widest column pitch on the track step that keeps the channel within 12 um
+set max_channel [expr {12 * $dbu}]
+set column_pitch [expr {($part_width + $max_channel) / $step * $step}]
+set channel [expr {$column_pitch - $part_width}]
+
+# margin from W = 4 Wp + 3 c + 2 m, H = 2 Hp + S + 2 m and W = 3 H, for a spine of about 100 um
+set spine_goal [expr {100 * $dbu}]
+set margin [expr {(4 * $part_width + 3 * $channel - 6 * $part_height - 3 * $spine_goal) / 4.0}]
+set margin [expr {max(1, round($margin / $step)) * $step}]
+if {$margin > $max_channel} {
+  error "margin [um $margin] um is over 12 um: the partition is too wide for its height"
+}
+set die_width [expr {4 * $part_width + 3 * $channel + 2 * $margin}]
+set die_height [expr {round($die_width / 3.0)}]
+set spine [expr {$die_height - 2 * $part_height - 2 * $margin}]
+puts "floorplan: partition Wp [um $part_width] x Hp [um $part_height] um, channel c [um $channel] um, margin m [um $margin] um"
+puts "floorplan: W = 4 Wp + 3 c + 2 m = [um $die_width] um, H = W / 3 = [um $die_height] um, spine S = H - 2 Hp - 2 m = [um $spine] um"
+
+# spine tracks against the broadcast into every partition
+set broadcast 0
+foreach mterm [$part_master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+    incr broadcast
+  }
+}
+set tracks_per_um [expr {double($dbu) / [[$tech findLayer M4] getPitch] + double($dbu) / [[$tech findLayer M6] getPitch]}]
+set spine_tracks [expr {int(0.75 * $tracks_per_um * $spine / $dbu)}]
+puts "floorplan: spine carries $spine_tracks tracks on M4 and M6 at 75% for $broadcast partition inputs"
+if {$spine_tracks < $broadcast} {
+  error "spine of [um $spine] um is too low for the broadcast"
+}
+
+# rows are cut to the spine below, so the core may take the full height
+initialize_floorplan -site $site \
+  -die_area [list 0 0 [um $die_width] [um $die_height]] \
+  -core_area [list [um $margin] 0 [um [expr {$die_width - $margin}]] [um $die_height]]
+source $tracks_tcl
+
+# two rows of four, both facing the spine
+set south_y $margin
+set north_y [expr {$die_height - $margin - $part_height}]
+dict for {index inst} $parts {
+  set x [expr {$margin + $index / 2 * $column_pitch}]
+  if {$index % 2 == 0} {
+    place_macro -macro_name [$inst getName] -location [list [um $x] [um $south_y]] -orientation R0 -exact
+  } else {
+    place_macro -macro_name [$inst getName] -location [list [um $x] [um $north_y]] -orientation MX -exact
+  }
+  $inst setPlacementStatus FIRM
+}
+
+# keep-outs: top cells in the spine only, clear of the partition pins
+set halo [expr {2 * $dbu}]
+set spine_bottom [expr {$south_y + $part_height + $halo}]
+set spine_top [expr {$north_y - $halo}]
+dict for {index inst} $parts {
+  odb::dbBox_create $inst $halo $halo $halo $halo
+}
+odb::dbBlockage_create $block 0 0 $die_width $spine_bottom
+odb::dbBlockage_create $block 0 $spine_top $die_width $die_height
+
+# rows in the spine only
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $spine_bottom || [$box yMax] > $spine_top} {
+    odb::dbRow_destroy $row
+  }
+}
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
+
+proc place_edge_pins {ports edge layers from to} {
+  set die_height [expr {double([[[ord::get_db_block] getDieArea] yMax]) / $::dbu}]
+  set count [llength $ports]
+  set pitch [expr {($to - $from) / double($count)}]
+  set i 0
+  foreach port $ports {
+    set along [expr {$from + ($i + 0.5) * $pitch}]
+    switch $edge {
+      north { set location [list $along $die_height] }
+      south { set location [list $along 0] }
+      west { set location [list 0 $along] }
+    }
+    place_pin -pin_name $port -layer [lindex $layers [expr {$i % [llength $layers]}]] \
+      -location $location -force_to_die_boundary
+    incr i
+  }
+}
+
+proc bits {name low high} {
+  set ports {}
+  for {set i $low} {$i <= $high} {incr i} {
+    lappend ports "$name\[$i\]"
+  }
+  return $ports
+}
+
+# return bus: lanes in order along the north edge
+set ports {}
+for {set lane 0} {$lane < 16} {incr lane} {
+  lappend ports "ret_valid\[$lane\]" "ret_ready\[$lane\]"
+  lappend ports {*}[bits ret_lane [expr {5 * $lane}] [expr {5 * $lane + 4}]]
+  lappend ports {*}[bits ret_slot [expr {6 * $lane}] [expr {6 * $lane + 5}]]
+  lappend ports {*}[bits ret_data [expr {128 * $lane}] [expr {128 * $lane + 127}]]
+}
+place_edge_pins $ports north {M5 M7} [um $margin] [um [expr {$die_width - $margin}]]
+
+# clock at the north-east corner, over the east margin
+place_pin -pin_name clk -layer M7 -force_to_die_boundary \
+  -location [list [um [expr {$die_width - $margin / 2}]] [um $die_height]]
+
+# restored warp: each column's lanes above it, in the order of the partition read data pins
+for {set column 0} {$column < 4} {incr column} {
+  set order {}
+  foreach index [list [expr {2 * $column}] [expr {2 * $column + 1}]] {
+    set inst [dict get $parts $index]
+    for {set position 0} {$position < 4} {incr position} {
+      for {set bit 0} {$bit < 128} {incr bit} {
+        set box [[$inst findITerm "rd_data\[[expr {128 * $position + $bit}]\]"] getBBox]
+        lappend order [list [expr {[$box xMin] + [$box xMax]}] $index \
+          "warp_data\[[expr {128 * (4 * $index + $position) + $bit}]\]"]
+      }
+    }
+  }
+  set ports {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $order]] {
+    lappend ports [lindex $entry 2]
+  }
+  set x [expr {$margin + $column * $column_pitch}]
+  place_edge_pins $ports south {M5 M7} [um $x] [um [expr {$x + $part_width}]]
+}
+
+# warp control in the centre channel
+set ports [concat warp_valid [bits warp_slot 0 5] [bits warp_mask 0 31]]
+set span [expr {[llength $ports] * $part_width / 1024}]
+place_edge_pins $ports south {M5 M7} [um [expr {($die_width - $span) / 2}]] [um [expr {($die_width + $span) / 2}]]
+
+# notify, register port, resets and scan at the spine's west end
+set ports [list rst_n test_mode scan_en call_valid {*}[bits call_slot 0 5] {*}[bits call_mask 0 31]]
+lappend ports reg_clk reg_rst_n reg_req reg_write {*}[bits reg_addr 0 7] {*}[bits reg_wdata 0 31]
+lappend ports reg_ack {*}[bits reg_rdata 0 31]
+set chains [llength [get_ports scan_in*]]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+place_edge_pins $ports west {M4 M6} [um $spine_bottom] [um $spine_top]
+
+write_db $::env(BUILD_DIR)/floorplan.odb
