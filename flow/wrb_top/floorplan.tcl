@@ -1,16 +1,12 @@
-source [file join [file dirname [file dirname [info script]]] common settings.tcl]
+source flow/common/settings.tcl
+source flow/common/setup.tcl
 
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
+read_views SS
 read_lef $::env(PART_LEF)
-foreach lib $slow_libs {
-  read_liberty $lib
-}
 read_liberty $::env(PART_LIB)
-read_verilog $::env(NETLIST)
+read_verilog $netlist(wrb_top)
 link_design wrb_top
+read_constraints wrb_top
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -45,8 +41,12 @@ set part_master [[dict get $parts 0] getMaster]
 set part_width [$part_master getWidth]
 set part_height [$part_master getHeight]
 
-# partitions sit on a common step of the vertical tracks, so their pins stay on the top's tracks
-set step 1
+# partitions and row ends sit on a common step of the sites and vertical tracks, so pins stay on the top's tracks
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite $site] ne "NULL"} {
+    set step [[$lib findSite $site] getWidth]
+  }
+}
 foreach name {M3 M5 M7} {
   set step [lcm $step [[$tech findLayer $name] getPitch]]
 }
@@ -87,7 +87,7 @@ if {$spine_tracks < $broadcast} {
 initialize_floorplan -site $site \
   -die_area [list 0 0 [um $die_width] [um $die_height]] \
   -core_area [list [um $margin] 0 [um [expr {$die_width - $margin}]] [um $die_height]]
-source $tracks_tcl
+source $platform_dir/openRoad/make_tracks.tcl
 
 # two rows of four, both facing the spine
 set south_y $margin
@@ -119,7 +119,7 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
   }
 }
-tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 
 proc place_edge_pins {ports edge layers from to} {
   set die_height [expr {double([[[ord::get_db_block] getDieArea] yMax]) / $::dbu}]
@@ -139,21 +139,21 @@ proc place_edge_pins {ports edge layers from to} {
   }
 }
 
-proc bits {name low high} {
-  set ports {}
-  for {set i $low} {$i <= $high} {incr i} {
-    lappend ports "$name\[$i\]"
-  }
-  return $ports
+proc port_names {pattern} {
+  return [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
 }
 
-# return bus: lanes in order along the north edge
+# return bus: lanes in order along the north edge, each lane's pins together
+set lanes [llength [get_ports ret_valid*]]
+set payload_bits [expr {[llength [get_ports ret_data*]] / $lanes}]
+set lane_bits [expr {[llength [get_ports ret_lane*]] / $lanes}]
+set slot_bits [expr {[llength [get_ports ret_slot*]] / $lanes}]
 set ports {}
-for {set lane 0} {$lane < 16} {incr lane} {
+for {set lane 0} {$lane < $lanes} {incr lane} {
   lappend ports "ret_valid\[$lane\]" "ret_ready\[$lane\]"
-  lappend ports {*}[bits ret_lane [expr {5 * $lane}] [expr {5 * $lane + 4}]]
-  lappend ports {*}[bits ret_slot [expr {6 * $lane}] [expr {6 * $lane + 5}]]
-  lappend ports {*}[bits ret_data [expr {128 * $lane}] [expr {128 * $lane + 127}]]
+  foreach {field width} [list ret_lane $lane_bits ret_slot $slot_bits ret_data $payload_bits] {
+    lappend ports {*}[lrange [port_names $field*] [expr {$width * $lane}] [expr {$width * ($lane + 1) - 1}]]
+  }
 }
 place_edge_pins $ports north {M5 M7} [um $margin] [um [expr {$die_width - $margin}]]
 
@@ -162,15 +162,16 @@ place_pin -pin_name clk -layer M7 -force_to_die_boundary \
   -location [list [um [expr {$die_width - $margin / 2}]] [um $die_height]]
 
 # restored warp: each column's lanes above it, in the order of the partition read data pins
+set positions [expr {[llength [get_ports warp_mask*]] / [dict size $parts]}]
 for {set column 0} {$column < 4} {incr column} {
   set order {}
   foreach index [list [expr {2 * $column}] [expr {2 * $column + 1}]] {
     set inst [dict get $parts $index]
-    for {set position 0} {$position < 4} {incr position} {
-      for {set bit 0} {$bit < 128} {incr bit} {
-        set box [[$inst findITerm "rd_data\[[expr {128 * $position + $bit}]\]"] getBBox]
+    for {set position 0} {$position < $positions} {incr position} {
+      for {set bit 0} {$bit < $payload_bits} {incr bit} {
+        set box [[$inst findITerm "rd_data\[[expr {$payload_bits * $position + $bit}]\]"] getBBox]
         lappend order [list [expr {[$box xMin] + [$box xMax]}] $index \
-          "warp_data\[[expr {128 * (4 * $index + $position) + $bit}]\]"]
+          "warp_data\[[expr {$payload_bits * ($positions * $index + $position) + $bit}]\]"]
       }
     }
   }
@@ -182,19 +183,20 @@ for {set column 0} {$column < 4} {incr column} {
   place_edge_pins $ports south {M5 M7} [um $x] [um [expr {$x + $part_width}]]
 }
 
-# warp control in the centre channel
-set ports [concat warp_valid [bits warp_slot 0 5] [bits warp_mask 0 31]]
-set span [expr {[llength $ports] * $part_width / 1024}]
+# warp control in the centre channel, at the pitch of the data pins
+set ports [concat warp_valid [port_names warp_slot*] [port_names warp_mask*]]
+set span [expr {[llength $ports] * $part_width / [llength $order]}]
 place_edge_pins $ports south {M5 M7} [um [expr {($die_width - $span) / 2}]] [um [expr {($die_width + $span) / 2}]]
 
 # notify, register port, resets and scan at the spine's west end
-set ports [list rst_n test_mode scan_en call_valid {*}[bits call_slot 0 5] {*}[bits call_mask 0 31]]
-lappend ports reg_clk reg_rst_n reg_req reg_write {*}[bits reg_addr 0 7] {*}[bits reg_wdata 0 31]
-lappend ports reg_ack {*}[bits reg_rdata 0 31]
-set chains [llength [get_ports scan_in*]]
-for {set chain 0} {$chain < $chains} {incr chain} {
-  lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+set ports {}
+foreach pattern {rst_n test_mode scan_en call_valid call_slot* call_mask* reg_clk reg_rst_n reg_req reg_write
+  reg_addr* reg_wdata* reg_ack reg_rdata*} {
+  lappend ports {*}[port_names $pattern]
+}
+foreach scan_in [port_names scan_in*] scan_out [port_names scan_out*] {
+  lappend ports $scan_in $scan_out
 }
 place_edge_pins $ports west {M4 M6} [um $spine_bottom] [um $spine_top]
 
-write_db $::env(BUILD_DIR)/floorplan.odb
+save_stage floorplan

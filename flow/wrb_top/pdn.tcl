@@ -1,6 +1,7 @@
-source [file join [file dirname [file dirname [info script]]] common settings.tcl]
+source flow/common/settings.tcl
+source flow/common/setup.tcl
 
-read_db $::env(BUILD_DIR)/floorplan.odb
+read_db $build_dir/floorplan.odb
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -13,7 +14,7 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.0 -offset 5.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 40.0 -offset 10.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 40.0 -offset 10.0
 add_pdn_connect -grid top -layers {M1 M2}
@@ -33,4 +34,8 @@ add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch 0.078
 
 pdngen
 
-write_db $::env(BUILD_DIR)/pdn.odb
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+save_stage pdn
