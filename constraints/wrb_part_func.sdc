@@ -25,8 +25,11 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # lanes
-set_input_delay {*}$outside -max 600 [get_ports {ln_valid* ln_pos* ln_slot* ln_data*}]
-set_input_delay {*}$outside -min 40 [get_ports {ln_valid* ln_pos* ln_slot* ln_data*}]
+# ln_valid comes through admission and reaches only the lane valid flops, so it arrives last
+set_input_delay {*}$outside -max 700 [get_ports ln_valid*]
+set_input_delay {*}$outside -min 40 [get_ports ln_valid*]
+set_input_delay {*}$outside -max 600 [get_ports {ln_load* ln_pos* ln_slot* ln_data*}]
+set_input_delay {*}$outside -min 40 [get_ports {ln_load* ln_pos* ln_slot* ln_data*}]
 
 # call notify
 set_input_delay {*}$outside -max 600 [get_ports {cn_valid cn_slot* cn_mask*}]

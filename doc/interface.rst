@@ -228,6 +228,13 @@ the east half bits [127:64]. Control ports sit in the middle.
      - middle
      - ``clk``
      - Bit i: bus lane i carries a lane for this partition.
+   * - ``ln_load``
+     - 16
+     - in
+     - middle
+     - ``clk``
+     - Bit i: the head of bus lane i targets this partition, whether or not it is granted. Opens the
+       clock gates of bus lane i's port register.
    * - ``ln_pos``
      - 32
      - in

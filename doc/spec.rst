@@ -236,9 +236,9 @@ buffer is handled in one of three ways:
   g[1:0]. It is granted and popped when the staging queue of g will have room.
 * A head that requests and is not granted is held, and the cycle counts in the held cycle counter.
 
-Granted lanes go to all eight partitions on the broadcast (``ln_pos``, ``ln_slot``, ``ln_data``). Only
-``ln_valid`` differs by partition, so a partition needs no identity input. Lanes that request one
-position in one cycle are ranked in a rotating bus-lane order. A 4-bit start pointer advances by one in
+Granted lanes go to all eight partitions on the broadcast (``ln_pos``, ``ln_slot``, ``ln_data``).
+Only ``ln_valid`` and ``ln_load`` differ by partition, so a partition needs no identity input. Lanes
+that request one position in one cycle are ranked in a rotating bus-lane order. A 4-bit start pointer advances by one in
 every cycle, and lane i ranks before lane j when (i - start) mod 16 < (j - start) mod 16. A lane is
 granted when its rank is below the room of its position. Strays take part in the rank in the cycle in
 which they are discarded, so that the armed lookup runs beside the rank and not in front of it. A lane
@@ -351,8 +351,13 @@ asserts and releases on that domain's clock edges, so every port output changes 
 (R8). All flops reset synchronously, because the ASAP7 scan flops have no reset pin. Every clock gate in
 front of a register that holds state includes its domain's reset in its enable, so gated registers clear as
 well (R7). The gates of the partition's lane port registers are the exception: those registers hold only
-payload, slot and position fields that are read where the reset lane valid bit is set, and the reset term
-would cost about 30 ps of the 279 ps that the input budget leaves inside the partition.
+payload, slot and position fields that are read where the reset lane valid bit is set.
+
+The lane port registers are gated by ``ln_load``, not by ``ln_valid``. The top raises ``ln_load[i]`` of a
+partition whenever the head of bus lane i targets that partition, granted or not, so the gate enable
+comes straight from the ingress flops and the admission result reaches only the 16 lane valid flops of
+each partition. A head that is not granted loads its payload again in every cycle that it waits, which
+changes nothing because its valid bit stays 0.
 
 The core has one reset synchronizer, in the top. Each partition registers the top's synchronized reset
 once at its ``rst_n`` port, so partition logic enters and leaves reset one edge after the top.
@@ -584,17 +589,22 @@ before the pick.
      - max
      - min
      - the partition keeps
-   * - ``ln_*``, ``cn_*``, ``rd_valid``, ``rd_slot``, ``rst_n``, ``scan_en``, ``scan_in`` in
+   * - ``ln_valid`` in
+     - 0.70 ns
+     - 0.04 ns
+     - 909 - 700 - 30 = 179 ps from the pin to its lane valid flop
+   * - other ``ln_*``, ``cn_*``, ``rd_valid``, ``rd_slot``, ``rst_n``, ``scan_en``, ``scan_in`` in
      - 0.60 ns
      - 0.04 ns
-     - 909 - 600 - 30 = 279 ps from the pin to its port flop
+     - 909 - 600 - 30 = 279 ps from the pin to its port flop or clock gate
    * - ``done``, ``rd_data``, ``rd_mask``, ``scan_out`` out
      - 0.50 ns
      - 0.00 ns
      - 909 - 500 - 30 = 379 ps from its clock to the pin
 
-The top keeps the complementary shares. It has 600 ps from its launching flop to a partition input pin,
-for admission and the broadcast or for the pick encoding and the read request, and 500 ps from a
+The top keeps the complementary shares. It has 700 ps from its ingress flops through admission to the
+``ln_valid`` pins, 600 ps from its launching flop to every other partition input pin, for the broadcast or
+for the pick encoding and the read request, and 500 ps from a
 partition output pin to its capturing flop, for the done AND and the round-robin pick or for the read
 data's path to the restored warp register. The skew between the top's flops and the partition's
 registers falls in the top's share, because the budgets are relative to the partition's mean arrival.

@@ -13,6 +13,7 @@ module wrb_admit
   output logic [BUS_LANES-1:0]              pop,
 
   output logic [PARTS*BUS_LANES-1:0]        ln_valid,
+  output logic [PARTS*BUS_LANES-1:0]        ln_load,
   output logic [BUS_LANES*POS_BITS-1:0]     ln_pos,
   output logic [BUS_LANES*SLOT_BITS-1:0]    ln_slot,
   output logic [BUS_LANES*PAYLOAD_BITS-1:0] ln_data,
@@ -123,6 +124,7 @@ module wrb_admit
   for (genvar p = 0; p < PARTS; p++) begin : g_part
     for (genvar i = 0; i < BUS_LANES; i++) begin : g_lane
       assign ln_valid[p*BUS_LANES+i] = granted[i] & (lane[i][LANE_BITS-1:POS_BITS] == (LANE_BITS-POS_BITS)'(p));
+      assign ln_load[p*BUS_LANES+i]  = head_valid[i] & (lane[i][LANE_BITS-1:POS_BITS] == (LANE_BITS-POS_BITS)'(p));
     end
   end
 

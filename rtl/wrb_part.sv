@@ -8,6 +8,7 @@ module wrb_part
   output logic [PART_CHAINS-1:0]            scan_out,
 
   input  logic [BUS_LANES-1:0]              ln_valid,
+  input  logic [BUS_LANES-1:0]              ln_load,
   input  logic [BUS_LANES*POS_BITS-1:0]     ln_pos,
   input  logic [BUS_LANES*SLOT_BITS-1:0]    ln_slot,
   input  logic [BUS_LANES*PAYLOAD_BITS-1:0] ln_data,
@@ -51,8 +52,9 @@ module wrb_part
     end
   end
 
-  // the lane gates take ln_valid alone, without the reset term of the other gates: their flops
-  // hold only data read under lane_valid, and the input budget has no room for the extra gate
+  // the lane gates open on ln_load, which the top raises for every head that targets this partition,
+  // granted or not, so the admission result reaches only the lane_valid flops. the gates have no reset
+  // term, because their flops hold only data that is read under lane_valid.
   for (genvar i = 0; i < BUS_LANES; i++) begin : g_lane
     logic                 gclk_lo;
     logic                 gclk_hi;
@@ -63,14 +65,14 @@ module wrb_part
 
     wrb_clock_gate u_gate_lo (
       .clk         (clk),
-      .enable      (ln_valid[i]),
+      .enable      (ln_load[i]),
       .test_enable (scan_en),
       .gclk        (gclk_lo)
     );
 
     wrb_clock_gate u_gate_hi (
       .clk         (clk),
-      .enable      (ln_valid[i]),
+      .enable      (ln_load[i]),
       .test_enable (scan_en),
       .gclk        (gclk_hi)
     );

@@ -89,6 +89,7 @@ module wrb_top
 
   // admission
   logic [PARTS*BUS_LANES-1:0]        ln_valid;
+  logic [PARTS*BUS_LANES-1:0]        ln_load;
   logic [BUS_LANES*POS_BITS-1:0]     ln_pos;
   logic [BUS_LANES*SLOT_BITS-1:0]    ln_slot;
   logic [BUS_LANES*PAYLOAD_BITS-1:0] ln_data;
@@ -106,6 +107,7 @@ module wrb_top
     .armed       (armed),
     .pop         (pop),
     .ln_valid    (ln_valid),
+    .ln_load     (ln_load),
     .ln_pos      (ln_pos),
     .ln_slot     (ln_slot),
     .ln_data     (ln_data),
@@ -217,6 +219,7 @@ module wrb_top
     .scan_in  (scan_in[0*PART_CHAINS +: PART_CHAINS]),
     .scan_out (scan_out[0*PART_CHAINS +: PART_CHAINS]),
     .ln_valid (ln_valid[0*BUS_LANES +: BUS_LANES]),
+    .ln_load  (ln_load[0*BUS_LANES +: BUS_LANES]),
     .ln_pos   (ln_pos),
     .ln_slot  (ln_slot),
     .ln_data  (ln_data),
@@ -237,6 +240,7 @@ module wrb_top
     .scan_in  (scan_in[1*PART_CHAINS +: PART_CHAINS]),
     .scan_out (scan_out[1*PART_CHAINS +: PART_CHAINS]),
     .ln_valid (ln_valid[1*BUS_LANES +: BUS_LANES]),
+    .ln_load  (ln_load[1*BUS_LANES +: BUS_LANES]),
     .ln_pos   (ln_pos),
     .ln_slot  (ln_slot),
     .ln_data  (ln_data),
@@ -257,6 +261,7 @@ module wrb_top
     .scan_in  (scan_in[2*PART_CHAINS +: PART_CHAINS]),
     .scan_out (scan_out[2*PART_CHAINS +: PART_CHAINS]),
     .ln_valid (ln_valid[2*BUS_LANES +: BUS_LANES]),
+    .ln_load  (ln_load[2*BUS_LANES +: BUS_LANES]),
     .ln_pos   (ln_pos),
     .ln_slot  (ln_slot),
     .ln_data  (ln_data),
@@ -277,6 +282,7 @@ module wrb_top
     .scan_in  (scan_in[3*PART_CHAINS +: PART_CHAINS]),
     .scan_out (scan_out[3*PART_CHAINS +: PART_CHAINS]),
     .ln_valid (ln_valid[3*BUS_LANES +: BUS_LANES]),
+    .ln_load  (ln_load[3*BUS_LANES +: BUS_LANES]),
     .ln_pos   (ln_pos),
     .ln_slot  (ln_slot),
     .ln_data  (ln_data),
@@ -297,6 +303,7 @@ module wrb_top
     .scan_in  (scan_in[4*PART_CHAINS +: PART_CHAINS]),
     .scan_out (scan_out[4*PART_CHAINS +: PART_CHAINS]),
     .ln_valid (ln_valid[4*BUS_LANES +: BUS_LANES]),
+    .ln_load  (ln_load[4*BUS_LANES +: BUS_LANES]),
     .ln_pos   (ln_pos),
     .ln_slot  (ln_slot),
     .ln_data  (ln_data),
@@ -317,6 +324,7 @@ module wrb_top
     .scan_in  (scan_in[5*PART_CHAINS +: PART_CHAINS]),
     .scan_out (scan_out[5*PART_CHAINS +: PART_CHAINS]),
     .ln_valid (ln_valid[5*BUS_LANES +: BUS_LANES]),
+    .ln_load  (ln_load[5*BUS_LANES +: BUS_LANES]),
     .ln_pos   (ln_pos),
     .ln_slot  (ln_slot),
     .ln_data  (ln_data),
@@ -337,6 +345,7 @@ module wrb_top
     .scan_in  (scan_in[6*PART_CHAINS +: PART_CHAINS]),
     .scan_out (scan_out[6*PART_CHAINS +: PART_CHAINS]),
     .ln_valid (ln_valid[6*BUS_LANES +: BUS_LANES]),
+    .ln_load  (ln_load[6*BUS_LANES +: BUS_LANES]),
     .ln_pos   (ln_pos),
     .ln_slot  (ln_slot),
     .ln_data  (ln_data),
@@ -357,6 +366,7 @@ module wrb_top
     .scan_in  (scan_in[7*PART_CHAINS +: PART_CHAINS]),
     .scan_out (scan_out[7*PART_CHAINS +: PART_CHAINS]),
     .ln_valid (ln_valid[7*BUS_LANES +: BUS_LANES]),
+    .ln_load  (ln_load[7*BUS_LANES +: BUS_LANES]),
     .ln_pos   (ln_pos),
     .ln_slot  (ln_slot),
     .ln_data  (ln_data),

@@ -21,6 +21,11 @@ sdc = ["constraints/wrb_part_shift.sdc"]
 
 # port budgets shared by all eight placements
 [[timing.port]]
+name = ["ln_valid*"]
+modes = ["func"]
+input_ns = [0.04, 0.70]
+
+[[timing.port]]
 name = ["ln_*", "cn_*", "rd_valid", "rd_slot*", "rst_n", "scan_en", "scan_in*"]
 modes = ["func"]
 input_ns = [0.04, 0.60]

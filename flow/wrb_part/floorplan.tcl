@@ -143,7 +143,7 @@ set slot_bits [expr {[llength [get_ports ln_slot*]] / $lanes}]
 
 set lane_control {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  lappend lane_control [bus ln_valid $lane]
+  lappend lane_control [bus ln_valid $lane] [bus ln_load $lane]
   for {set bit 0} {$bit < $pos_bits} {incr bit} {
     lappend lane_control [bus ln_pos [expr {$lane * $pos_bits + $bit}]]
   }
