@@ -31,7 +31,8 @@ if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
 
-synthesize -effort high
+# inner stages guide the equivalence check and leave the netlist as it is
+synthesize -effort high -stages $out_dir/stages
 
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt
