@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# every step runs, so one failure does not hide the next; the run fails if any step failed
+set -u
+threads="${THREADS:-8}"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  echo "== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "-- $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "-- $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# a check that must fail on its bad input
+fails() {
+  "$@"
+  [ $? -eq 1 ]
+}
+
+out=build/signoff
+step "reference model" python3 -B model/test_model.py
+step "partition sources and bench" signoff run signoff/wrb_part.toml --only lock,design,bench,mutants -j "$threads" --out $out/ci_wrb_part
+step "top sources and bench" signoff run signoff/wrb_top.toml --only lock,design,bench,mutants -j "$threads" --out $out/ci_wrb_top
+step "partition through placement" make THREADS="$threads" build/wrb_part/detail_place.odb
+step "partition equivalence" make THREADS="$threads" equiv
+step "partition constraints" signoff run signoff/wrb_part.toml --early build/wrb_part/detail_place.def -j "$threads" --out $out/early_wrb_part
+step "top synthesis" make THREADS="$threads" build/synth_top/wrb_top.v
+step "top constraints" signoff run signoff/wrb_top.toml --early build/synth_top/wrb_top.v -j "$threads" --out $out/early_wrb_top
+step "partition floorplan and scan" make floorplan_check
+step "floorplan check on a bad case" fails python3 -B scripts/check_floorplan.py wrb_part tests/cases/floorplan_bad/wrb_part.def \
+  --lef tests/cases/floorplan_bad/cells.lef --flow tests/cases/floorplan_bad/flow.tcl
+
+echo "ci: $passed passed, $failed failed"
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+[ "$failed" -eq 0 ]
