@@ -34,6 +34,7 @@
       "rtl/wrb_regs.sv",
       "rtl/wrb_regport.sv",
       "rtl/wrb_top.sv",
+      "tb/wrb_tb_pkg.sv",
       "tb/wrb_tb.sv"
     ],
     "inc": [],

@@ -46,6 +46,7 @@
   "bench": {
     "top": "wrb_tb",
     "files": [
+      "tb/wrb_tb_pkg.sv",
       "tb/wrb_tb.sv"
     ],
     "inc": [],

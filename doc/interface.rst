@@ -494,7 +494,7 @@ These are the figures that verification checks. ``RESET_DELAY``, ``START_WAIT``,
      - A notify with an empty mask taken at edge T gives a restored warp sampled at edge T + 8, without
        contention.
    * - ``RESET_DELAY``
-     - 3 edges
+     - 2 edges
      - From the edge at which the core reset synchronizer first samples ``rst_n`` low to the first edge
        that clears the top's flops (see Resets).
    * - ``START_WAIT``
@@ -540,7 +540,7 @@ again. With D = ``RESET_DELAY``:
    * - B + D
      - The core is out of reset. A register request that is held is made from this edge on.
    * - B + D + ``START_WAIT``
-     - ``ret_ready`` rises (edge B + 7 with the values above), when the accept enable is 1.
+     - ``ret_ready`` rises (edge B + 6 with the values above), when the accept enable is 1.
 
 Notifies are taken from the first cycle in which ``ret_ready`` is high and ignored before it. Every lane
 and notify taken before the reset is dropped, unless its restored warp left the pins before edge A + D,
