@@ -5,12 +5,12 @@ BUILD := build
 LIBERTY_DIR := $(BUILD)/synth_lib
 KIT_LIBERTY := /opt/orfs/flow/platforms/asap7/lib/NLDM
 
-PART_STAGES := floorplan power scan_swap global_place scan_stitch detail_place
-PART_ABSTRACT_FROM := detail_place
+PART_STAGES := floorplan power scan_swap global_place scan_stitch detail_place cts repair groute droute final
+PART_ABSTRACT_FROM := final
 TOP_STAGES := floorplan pdn place groute
 
 .DEFAULT_GOAL := all
-.PHONY: all synth wrb_part wrb_top abstract ci clean FORCE
+.PHONY: all synth wrb_part wrb_top abstract ci floorplan_check clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth wrb_part wrb_top
@@ -116,20 +116,110 @@ $(PART_ABSTRACT)/wrb_part_%.lib: $(PART_ABSTRACT)/abstract.key | $(BUILD)/wrb_pa
 
 abstract: $(PART_VIEWS)
 
-wrb_part: $(BUILD)/wrb_part/$(lastword $(PART_STAGES)).odb abstract
+# partition GDS: the routed DEF with the kit's cell layouts, streamed by KLayout; the register file has no layout
+KIT := /opt/orfs/flow/platforms/asap7
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT)/lef/fakeregfile_64x64.lef
+GDS_CELLS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/wrb_part/final_gds.key: FORCE $(BUILD)/wrb_part/final.key
+	$(call write_key,cat $(BUILD)/wrb_part/final.key; sha1sum flow/common/gds.py flow/common/picture.py)
+
+$(BUILD)/wrb_part/final.gds: $(BUILD)/wrb_part/final_gds.key | $(BUILD)/wrb_part/final.odb
+	$(call TIMER,$(BUILD)/wrb_part/logs/gds) $(KLAYOUT_PYTHON) flow/common/gds.py --tech $(KIT)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --cells ,$(GDS_CELLS)) --empty fakeregfile_64x64 \
+	  $(BUILD)/wrb_part/final.def $@ > $(BUILD)/wrb_part/logs/gds.log 2>&1 || { tail -20 $(BUILD)/wrb_part/logs/gds.log; exit 1; }
+
+$(BUILD)/wrb_part/final.png: $(BUILD)/wrb_part/final.gds
+	$(KLAYOUT_PYTHON) flow/common/picture.py --layers $(KIT)/KLayout/asap7.lyp --width 800 $< $@
+
+wrb_part-gds: $(BUILD)/wrb_part/final.gds $(BUILD)/wrb_part/final.png
+.PHONY: wrb_part-gds
+
+wrb_part: $(BUILD)/wrb_part/$(lastword $(PART_STAGES)).odb wrb_part-gds abstract
 wrb_top: $(BUILD)/wrb_top/$(lastword $(TOP_STAGES)).odb
 
-# continuous integration: sources and bench of both levels, the partition through global placement, and the
-# constraints of both levels on what was placed or synthesized
+# continuous integration: every step runs and the summary line counts them
 ci:
-	$(SIGNOFF) run signoff/wrb_part.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/wrb_top.toml --only lock,design,bench
-	$(MAKE) wrb_part-global_place
-	$(SIGNOFF) run signoff/wrb_part.toml --early $(BUILD)/wrb_part/global_place.def
-	$(MAKE) $(BUILD)/synth_top/wrb_top.v
-	$(SIGNOFF) run signoff/wrb_top.toml --early $(BUILD)/synth_top/wrb_top.v
+	THREADS=$(THREADS) scripts/ci.sh
+
+# floorplan and scan targets of the placed partition
+PLATFORM_LEF := $(wildcard /opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef) \
+  $(wildcard /opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  /opt/orfs/flow/platforms/asap7/lef/fakeregfile_64x64.lef
+
+floorplan_check: $(BUILD)/wrb_part/detail_place.odb
+	python3 -B scripts/check_floorplan.py --placed wrb_part $(BUILD)/wrb_part/detail_place.def $(addprefix --lef ,$(PLATFORM_LEF))
 
 clean:
 	rm -rf $(BUILD)/synth_part $(BUILD)/synth_top $(BUILD)/wrb_part $(BUILD)/wrb_top
 
 FORCE:
+
+# checks beside the flow, with their output in build/checks
+CHECKS := $(BUILD)/checks
+SS_LIBERTY := $(foreach file,$(LIBERTY),$(if $(findstring _SS_,$(file)),$(file))) $(LIBERTY_DIR)/fakeregfile_64x64.lib
+.PHONY: equiv depths scan_sim xcheck
+
+# netlists written from the partition database, and copies for simulation
+# The kit's simulation models cover the regular threshold cells only, so the low threshold cells, which do the same
+# logic, are renamed to them.
+.PRECIOUS: $(CHECKS)/netlist/%.v $(CHECKS)/netlist/rvt/%.v
+
+$(CHECKS)/netlist/%.v: $(BUILD)/wrb_part/%.odb
+	@mkdir -p $(@D)
+	env DATABASE=$< NETLIST=$@ $(ROUTER) -log $(@D)/$*.log scripts/write_netlist.tcl > /dev/null
+
+$(CHECKS)/netlist/rvt/%.v: $(CHECKS)/netlist/%.v
+	@mkdir -p $(@D)
+	sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $< > $@
+
+# the last netlist of the CI flow against the partition sources, with the scan enable held low
+EQUIV_STAGE := global_place
+
+equiv: $(BUILD)/synth_part/wrb_part.v $(CHECKS)/netlist/$(EQUIV_STAGE).v | $(LIBERTY)
+	$(EQUIV) --work $(CHECKS)/equiv --netlist $(CHECKS)/netlist/$(EQUIV_STAGE).v --top wrb_part \
+	  --stages $(BUILD)/synth_part/stages $(addprefix --lib ,$(SS_LIBERTY)) --clock clk --constant scan_en=0 \
+	  --remove-port scan_out --threads $(THREADS) $(PART_RTL)
+
+# bench runs at the other accepted staging depths, on a copy of the package
+DEPTHS := 2 4
+BENCH_MODELS = rtl/models/*.sv tb/cells/*.sv tb/wrb_tb_pkg.sv
+.PRECIOUS: $(CHECKS)/depth%/wrb_pkg.sv
+
+$(CHECKS)/depth%/wrb_pkg.sv: rtl/wrb_pkg.sv
+	@mkdir -p $(@D)
+	sed 's/\(STAGE_DEPTH *= *\)[0-9][0-9]*;/\1$*;/' $< > $@
+	grep -q 'STAGE_DEPTH *= *$*;' $@
+
+depth-%: $(CHECKS)/depth%/wrb_pkg.sv FORCE
+	python3 scripts/bench_runs.py --design designs/wrb_top.json --package $< --files $(CHECKS)/depth$*/files.f \
+	  --sim "$(call SIM,wrb_tb,$(CHECKS)/depth$*/files.f)" --out $(CHECKS)/depth$* --jobs $(THREADS) \
+	  $(wildcard $(BENCH_MODELS))
+
+depths: $(addprefix depth-,$(DEPTHS))
+
+# shift through every chain of the placed partition, in the order of the stitch stage's report
+SCAN_STAGE := detail_place
+SCAN_CHAIN_LIMIT := 500
+KIT_MODELS := $(wildcard /opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+
+scan_sim: $(CHECKS)/netlist/rvt/$(SCAN_STAGE).v
+	python3 scripts/scan_sim.py --netlist $< --chains $(BUILD)/wrb_part/reports/scan_chains.txt --top wrb_part \
+	  --limit $(SCAN_CHAIN_LIMIT) --files $(CHECKS)/scan/files.f --sim "$(call SIM,scan_shift_tb,$(CHECKS)/scan/files.f)" \
+	  --out $(CHECKS)/scan $(KIT_MODELS) rtl/models/fakeregfile_64x64.sv tests/scan_shift_tb.sv
+
+# four-state runs from an unknown start: the top's sources, then the placed partition
+XCHECK_RTL = $(TOP_RTL) $(wildcard rtl/models/*.sv tb/cells/*.sv) tests/xcheck_tb.sv
+XCHECK_NETLIST = rtl/wrb_pkg.sv $(KIT_MODELS) rtl/models/fakeregfile_64x64.sv $(CHECKS)/netlist/rvt/$(SCAN_STAGE).v \
+  tests/xcheck_part_tb.sv
+
+xcheck: $(CHECKS)/netlist/rvt/$(SCAN_STAGE).v
+	@mkdir -p $(CHECKS)/xcheck
+	printf '%s\n' $(abspath $(XCHECK_RTL)) > $(CHECKS)/xcheck/rtl.f
+	$(call SIM,xcheck_tb,$(CHECKS)/xcheck/rtl.f) > $(CHECKS)/xcheck/rtl.log 2>&1 || { grep FAIL $(CHECKS)/xcheck/rtl.log; exit 1; }
+	grep '^XCHECK PASS' $(CHECKS)/xcheck/rtl.log
+	printf '%s\n' $(abspath $(XCHECK_NETLIST)) > $(CHECKS)/xcheck/part.f
+	$(call SIM,xcheck_part_tb,$(CHECKS)/xcheck/part.f) > $(CHECKS)/xcheck/part.log 2>&1 || { grep FAIL $(CHECKS)/xcheck/part.log; exit 1; }
+	grep '^XCHECK PASS' $(CHECKS)/xcheck/part.log

@@ -69,7 +69,11 @@ set_input_delay {*}$register_port -min 0 [get_ports "scan_in\[$register_chain\]"
 set_output_delay {*}$register_port -max 200 [get_ports "scan_out\[$register_chain\]"]
 set_output_delay {*}$register_port -min 0 [get_ports "scan_out\[$register_chain\]"]
 
-# the core reset is asynchronous and enters only the reset synchronizer, which needs a bound and no hold check
+# The core reset is asynchronous and enters only the reset synchronizer, which needs a bound and no hold check.
+# The input delay of 0 makes the pin a timed startpoint, since a maximum delay alone leaves the synchronizer's first
+# flop unconstrained. The maximum delay then sets the bound and the hold check stays cut.
+set_input_delay {*}$core -max 0 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -255,18 +255,36 @@ def um(value):
     return f"{value:.3f}"
 
 
-def check_utilization(level):
+def check_utilization(level, growth=None):
     if not level.rows:
         return False, "no rows, so no core"
     core = (min(r[0] for r in level.rows), min(r[1] for r in level.rows), max(r[2] for r in level.rows), max(r[3] for r in level.rows))
-    area = 0.0
+    cells = macros = 0.0
     for name in level.design["components"]:
         master = level.master(name)
-        if "SPACER" not in master.kind:
-            area += master.width * master.height
-    percent = 100 * area / ((core[2] - core[0]) * (core[3] - core[1]))
-    ok = abs(percent - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT
-    return ok, f"{percent:.1f}% of the core (cells, taps and macros), target {UTILIZATION_PCT:.0f} +- {UTILIZATION_TOLERANCE_PCT:.0f}"
+        if name in level.blocks:
+            macros += master.width * master.height
+        elif "SPACER" not in master.kind:
+            cells += master.width * master.height
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    target = f"target {UTILIZATION_PCT:.0f} +- {UTILIZATION_TOLERANCE_PCT:.0f}"
+    percent = 100 * (cells + macros) / core_area
+    if growth is None:
+        ok = abs(percent - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT
+        return ok, f"{percent:.1f}% of the core (cells, taps and macros), {target}"
+    # before the clock tree and repair, the core must leave room for the growth that the flow sizes it for
+    low = UTILIZATION_PCT / growth - UTILIZATION_TOLERANCE_PCT
+    ok = low <= percent <= UTILIZATION_PCT + UTILIZATION_TOLERANCE_PCT
+    return ok, f"{percent:.1f}% of the core at placement, between {low:.1f} and {UTILIZATION_PCT + UTILIZATION_TOLERANCE_PCT:.0f} for the flow's growth of {growth:g} ({target} when routed)"
+
+
+def area_growth(flow_files):
+    for path in flow_files:
+        with open(path) as handle:
+            match = re.search(r"^\s*set\s+area_growth\s+([0-9.]+)", handle.read(), re.M)
+        if match:
+            return float(match.group(1))
+    raise Unreadable("no area_growth setting in the flow files")
 
 
 def check_macro_pairs(level):
@@ -547,6 +565,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--flow", action="append")
     parser.add_argument("--limits")
+    parser.add_argument("--placed", action="store_true", help="a placement before the clock tree and repair")
     args = parser.parse_args()
 
     try:
@@ -562,7 +581,8 @@ def main():
         return 2
 
     if args.level == "wrb_part":
-        checks = [("utilization", lambda: check_utilization(level)),
+        growth = area_growth(flow_files) if args.placed else None
+        checks = [("utilization", lambda: check_utilization(level, growth)),
                   ("macro orientation", lambda: check_macro_pairs(level)),
                   ("keep-outs", lambda: check_keepouts(level)),
                   ("pin sides", lambda: check_part_pins(level))]

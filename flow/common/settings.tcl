@@ -30,7 +30,6 @@ set slow_libs $liberty(SS)
 # netlists and views between the levels
 set netlist(wrb_part) build/synth_part/wrb_part.v
 set netlist(wrb_top) build/synth_top/wrb_top.v
-set abstract_dir build/wrb_part/abstract
 
 # synthesis and repair
 # Flops without a scan twin are barred, so every register maps to DFFHQN and can become an SDFH.
@@ -43,7 +42,11 @@ set dont_use {
 # partition floorplan
 set core_margin 1.08
 set utilization 0.53
-set aspect_ratio [expr {168.0 / 64.0}]
+# The clock tree, repair and hold buffers grew the standard-cell area 1.19 times from the scan netlist to the
+# routed partition (4,236 to 5,036 um2), so the core is sized for 53% after that growth. The core height stays
+# at 123 row pairs and the width takes the growth, which leaves the top's 3:1 outline a taller spine.
+set area_growth 1.19
+set core_height 66.42
 set macro_halo 1.0
 set macro_channel 10.0
 set pin_layers {M3 M5}
@@ -70,3 +73,31 @@ set scan_chain_limit 500
 set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.62
+
+# partition clock tree
+# Buffers and clock gates are low threshold cells, because the partition's share of the insertion delay is 150 ps at
+# the slow corner and every stage of the tree costs 20 to 40 ps there.
+set clock_buffers {
+  BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+}
+set clock_gate_flavour SL
+set clock_max_skew 15
+set clock_max_slew 60
+set clock_cluster_size 24
+set clock_wire_layers {M4 M5}
+
+# repair after the tree, at the slow and the fast corner in both modes
+# The delay cells are barred with the other small cells for synthesis, and freed for hold repair alone.
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# routing and finish
+# Each threshold flavour has its own implant, so the rows take fill of the flavour beside them.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
+}
+set rcx_rules $platform_dir/rcx_patterns.rules

@@ -2,6 +2,7 @@ source flow/common/settings.tcl
 source flow/common/setup.tcl
 
 set view $::env(VIEW)
+set abstract_dir $build_dir/abstract
 file mkdir $abstract_dir
 read_db $build_dir/$::env(SOURCE).odb
 
@@ -11,7 +12,8 @@ if {$view eq "lef"} {
 }
 
 # The timing model would count the clock port's driving cell into every arc, so the views are written from the
-# functional constraints without driving cells, and each corner in a session of its own.
+# functional constraints without driving cells. Each corner is written in a session of its own, because with several
+# corners loaded the fast view takes the slow clock-to-output.
 set source [open constraints/wrb_part_func.sdc]
 set text [read $source]
 close $source
@@ -23,7 +25,11 @@ foreach line [split $text \n] {
 }
 close $sdc
 
+# clocks through the built tree, on the extracted wires of the routed partition
+set ::clock_tree_built 1
 read_timing_views $view
 read_constraints wrb_part $abstract_dir/wrb_part_$view.sdc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build_dir/$::env(SOURCE).spef
+report_clock_latency -digits 1
 write_timing_model -library_name wrb_part_$view -cell_name wrb_part $abstract_dir/wrb_part_$view.lib

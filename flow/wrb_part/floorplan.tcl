@@ -24,10 +24,8 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set row_pair 0.54
+set core_area [expr {($cell_area * $area_growth + $macro_area) / $utilization}]
 set site_width 0.054
-set core_height [expr {$row_pair * round(sqrt($core_area / $aspect_ratio) / $row_pair)}]
 set core_width [expr {$site_width * ceil($core_area / $core_height / $site_width)}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -4,8 +4,11 @@ source flow/common/setup.tcl
 read_views SS
 read_lef $::env(PART_LEF)
 read_liberty $::env(PART_LIB)
-read_verilog $netlist(wrb_top)
+read_verilog $::env(NETLIST)
 link_design wrb_top
+# The partition's timing model was written with scan_en held low, so the case analysis that reaches its pins
+# changes nothing inside it, and the warning about it is silenced.
+suppress_message STA 3793
 read_constraints wrb_top
 
 set block [ord::get_db_block]
@@ -56,13 +59,9 @@ set max_channel [expr {12 * $dbu}]
 set column_pitch [expr {($part_width + $max_channel) / $step * $step}]
 set channel [expr {$column_pitch - $part_width}]
 
-# margin from W = 4 Wp + 3 c + 2 m, H = 2 Hp + S + 2 m and W = 3 H, for a spine of about 100 um
-set spine_goal [expr {100 * $dbu}]
-set margin [expr {(4 * $part_width + 3 * $channel - 6 * $part_height - 3 * $spine_goal) / 4.0}]
-set margin [expr {max(1, round($margin / $step)) * $step}]
-if {$margin > $max_channel} {
-  error "margin [um $margin] um is over 12 um: the partition is too wide for its height"
-}
+# margin: three track steps, room for the clock trunk down the east side; the spine then takes the
+# height that W = 4 Wp + 3 c + 2 m, H = 2 Hp + S + 2 m and W = 3 H leave it
+set margin [expr {3 * $step}]
 set die_width [expr {4 * $part_width + 3 * $channel + 2 * $margin}]
 set die_height [expr {round($die_width / 3.0)}]
 set spine [expr {$die_height - 2 * $part_height - 2 * $margin}]
@@ -143,19 +142,41 @@ proc port_names {pattern} {
   return [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
 }
 
-# return bus: lanes in order along the north edge, each lane's pins together
+# return bus over the middle half of the north edge, in the order of the partition pins that each field feeds
+# Every lane is broadcast to all four columns, so its ingress flops belong halfway along the spine, and a pin
+# above that point keeps the path from the pin short as well.
 set lanes [llength [get_ports ret_valid*]]
 set payload_bits [expr {[llength [get_ports ret_data*]] / $lanes}]
 set lane_bits [expr {[llength [get_ports ret_lane*]] / $lanes}]
 set slot_bits [expr {[llength [get_ports ret_slot*]] / $lanes}]
-set ports {}
+set pos_bits [expr {[llength [get_pins u_part0/ln_pos*]] / $lanes}]
+set reference [dict get $parts 0]
+set order {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  lappend ports "ret_valid\[$lane\]" "ret_ready\[$lane\]"
-  foreach {field width} [list ret_lane $lane_bits ret_slot $slot_bits ret_data $payload_bits] {
-    lappend ports {*}[lrange [port_names $field*] [expr {$width * $lane}] [expr {$width * ($lane + 1) - 1}]]
+  set feeds [list "ret_valid\[$lane\]" "ln_valid\[$lane\]" "ret_ready\[$lane\]" "ln_load\[$lane\]"]
+  for {set bit 0} {$bit < $lane_bits} {incr bit} {
+    if {$bit < $pos_bits} {
+      set target "ln_pos\[[expr {$pos_bits * $lane + $bit}]\]"
+    } else {
+      set target "ln_valid\[$lane\]"
+    }
+    lappend feeds "ret_lane\[[expr {$lane_bits * $lane + $bit}]\]" $target
+  }
+  for {set bit 0} {$bit < $slot_bits} {incr bit} {
+    set index [expr {$slot_bits * $lane + $bit}]
+    lappend feeds "ret_slot\[$index\]" "ln_slot\[$index\]"
+  }
+  for {set bit 0} {$bit < $payload_bits} {incr bit} {
+    set index [expr {$payload_bits * $lane + $bit}]
+    lappend feeds "ret_data\[$index\]" "ln_data\[$index\]"
+  }
+  foreach {port target} $feeds {
+    set box [[$reference findITerm $target] getBBox]
+    lappend order [list [expr {[$box xMin] + [$box xMax]}] $port]
   }
 }
-place_edge_pins $ports north {M5 M7} [um $margin] [um [expr {$die_width - $margin}]]
+set ports [lmap entry [lsort -integer -index 0 $order] {lindex $entry 1}]
+place_edge_pins $ports north {M5 M7} [um [expr {$die_width / 4}]] [um [expr {3 * $die_width / 4}]]
 
 # clock at the north-east corner, over the east margin
 place_pin -pin_name clk -layer M7 -force_to_die_boundary \

@@ -1,25 +1,91 @@
 source flow/common/settings.tcl
 source flow/common/setup.tcl
+source flow/scan/swap.tcl
+source flow/scan/stitch.tcl
 
-read_stage pdn SS
+# scan flops in before timing is loaded, as in the partition
+read_db $build_dir/pdn.odb
+swap_scan_flops scan_en
+global_connect
+read_timing_views SS
 read_liberty $::env(PART_LIB)
+
+# The partition's timing model was written with scan_en held low, so the case analysis that reaches its pins
+# changes nothing inside it, and the warning about it is silenced.
+suppress_message STA 3793
 read_constraints wrb_top
-
 check_constraints
-set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The admission logic packs densely at the spine's centre. At a density of 0.6 without routability, the global
-# route overflowed there by 175,000 tracks, so cells are spread and swollen where routes crowd.
-global_placement -timing_driven -routability_driven -density 0.35
+# The scan enable and test mode are held low, as in the functional mode of sign-off. Timed against their port
+# budget at this period they cannot close, since the partition's own scan enable tree takes 860 ps, and in shift
+# the period is ten times longer. Their nets still get trees for slew and load.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+
+# Partition control nets run on M4 to M7, and the buffers put on them keep the layers. On the kit's average wire
+# the scan, done and lane valid paths across half the spine missed by 50 to 100 ps. The payload, slot and
+# position broadcast stays free, because M4 and M6 at the spine's centre cannot take it as well.
+set names {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" &&
+        ![regexp {^(ln_data|ln_slot|ln_pos|rd_data)} [[$iterm getMTerm] getName]]} {
+      dict set names [$net getName] 1
+    }
+  }
+}
+set control_nets [get_nets [dict keys $names]]
+puts "place: [llength $control_nets] partition control nets on M4-M7"
+set_net_routing -layers M4-M7 $control_nets
+
+# Routability swells cells where routes crowd. A density of 0.5 keeps the admission and release logic compact,
+# which left about 700 fewer tracks over capacity at the spine's centre than 0.35 did.
+global_placement -timing_driven -routability_driven -density 0.5
+
+# top chains by location: one per core chain port that no partition takes, the last on the register clock
+set scan_in {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      lappend scan_in [list $chain [$bterm getName]]
+    }
+  }
+}
+set scan_in [lmap entry [lsort -integer -index 0 $scan_in] {lindex $entry 1}]
+set scan_out [lmap name $scan_in {string map {scan_in scan_out} $name}]
+file mkdir $build_dir/reports
+stitch_scan_chains clk [lrange $scan_in 0 end-1] [lrange $scan_out 0 end-1] $scan_chain_limit \
+  $build_dir/reports/scan_chains_clk.txt
+stitch_scan_chains reg_clk [lrange $scan_in end end] [lrange $scan_out end end] $scan_chain_limit \
+  $build_dir/reports/scan_chains_reg_clk.txt
+
+# scan ports at the west end reach chains across the whole spine
+set names {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    lappend names [[$bterm getNet] getName]
+  }
+}
+set_net_routing -layers M4-M7 [get_nets $names]
+
+# slew, load and long wires, then setup at the slow corner with ideal clocks
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 check_supplies
 
 # placed timing at the slow corner, clocks ideal
+estimate_parasitics -placement
 set report $build_dir/reports/place_timing.rpt
-file mkdir [file dirname $report]
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $report
 report_tns -digits 3 >> $report
 report_wns -digits 3 >> $report
@@ -27,6 +93,56 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_tns -digits 3
 report_wns -digits 3
 report_design_area
+
+# worst setup path of each class, the first rule that matches "start end" naming the class
+set path_classes {
+  admission_to_ln_valid   {^\S+ u_part\d+/ln_valid}
+  broadcast               {^\S+ u_part\d+/(ln_data|ln_slot|ln_pos|ln_load)}
+  notify_to_partitions    {^\S+ u_part\d+/cn_}
+  pick_to_read_request    {^\S+ u_part\d+/rd_}
+  scan_into_partitions    {^\S+ u_part\d+/scan_}
+  reset_into_partitions   {^\S+ u_part\d+/rst_n}
+  done_to_pick            {^u_part\d+/done}
+  read_data_to_warp       {^u_part\d+/rd_}
+  scan_out_of_partitions  {^u_part\d+/scan_out}
+  return_pins_to_ingress  {^ret_}
+  notify_pins             {^call_}
+  warp_to_pins            { warp_}
+  ready_to_pins           { ret_ready}
+  scan_ports              {^scan_| scan_}
+  admission_occupancy     { u_admit\.occupancy}
+  ingress                 {^u_ingress\S* u_ingress}
+  other                   {.}
+}
+set classes {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 50] {
+  set start [get_full_name [get_property $path_end startpoint]]
+  set end [get_full_name [get_property $path_end endpoint]]
+  set slack [get_property $path_end slack]
+  foreach {class rule} $path_classes {
+    if {[regexp $rule "$start $end"]} {
+      break
+    }
+  }
+  if {![dict exists $classes $class]} {
+    dict set classes $class [list 0 0.0 $slack $start $end]
+  }
+  lassign [dict get $classes $class] failing tns worst worst_start worst_end
+  if {$slack < 0} {
+    incr failing
+    set tns [expr {$tns + $slack}]
+  }
+  if {$slack < $worst} {
+    lassign [list $slack $start $end] worst worst_start worst_end
+  }
+  dict set classes $class [list $failing $tns $worst $worst_start $worst_end]
+}
+set report [open $build_dir/reports/place_classes.rpt w]
+puts $report "class failing tns_ps worst_ps start end (ends within 50 ps)"
+foreach row [lsort -real -index 3 [lmap {class entry} $classes {list $class {*}$entry}]] {
+  puts $report [format "%-24s %6d %10.1f %8.1f %s %s" {*}$row]
+}
+close $report
 
 # static drop of the spine's own cells, fed on the 40 um grid
 # The kit gives M8 and M9 no resistance. The partition views carry no power, so their current is left out here.

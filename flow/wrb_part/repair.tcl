@@ -1,0 +1,37 @@
+source flow/common/settings.tcl
+source flow/common/setup.tcl
+
+read_db $build_dir/cts.odb
+read_scenes wrb_part
+set_wire_rc -clock -layers $clock_wire_layers
+estimate_parasitics -placement
+report_scenes
+
+# slew and load, then setup at every scene
+repair_design
+repair_timing -setup
+report_scenes
+
+# hold at every scene, the macro inputs and the partition ports among them
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_cells]
+detailed_placement
+check_placement
+check_supplies
+
+# timing after repair, on placement wires
+set reports $build_dir/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_scenes
+foreach scene [sta::scenes] {
+  set name [$scene name]
+  report_checks -scenes $name -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $reports/repair_setup_$name.txt
+  report_checks -scenes $name -path_delay min -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $reports/repair_hold_$name.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/repair_limits.txt
+report_clock_sinks ss_func $reports/repair_clock.txt
+report_area_figures $reports/repair_area.txt
+
+save_stage repair
