@@ -398,7 +398,8 @@ has been seen, and the testbench must wait for each level rather than count cycl
    * - 2
      - Waits.
      - The request crosses into ``clk``, the access is made once, and the acknowledge crosses back.
-       ``reg_ack`` rises, and for a read ``reg_rdata`` is loaded at the same edge.
+       ``reg_ack`` rises, and ``reg_rdata`` is loaded at the same edge with the data of the last read.
+       ``reg_rdata`` changes at no other edge, so after a write it still holds the last read's data.
    * - 3
      - After sampling ``reg_ack`` high, drops ``reg_req`` and may change the fields.
      - Keeps ``reg_ack`` high and ``reg_rdata`` stable.
@@ -541,6 +542,9 @@ again. With D = ``RESET_DELAY``:
      - The core is out of reset. A register request that is held is made from this edge on.
    * - B + D + ``START_WAIT``
      - ``ret_ready`` rises (edge B + 6 with the values above), when the accept enable is 1.
+
+With ``test_mode`` at 1 the core reset synchronizer passes ``rst_n`` straight through. ``ret_ready`` is
+then 0 from edge A, ``warp_valid`` from edge A + 1, and ``ret_ready`` rises at edge B + 4.
 
 Notifies are taken from the first cycle in which ``ret_ready`` is high and ignored before it. Every lane
 and notify taken before the reset is dropped, unless its restored warp left the pins before edge A + D,
