@@ -1,0 +1,101 @@
+Runs
+====
+
+Each row is a run that decided something. WNS and TNS are setup at the slow corner, hold is the worst
+hold slack at the fast corner, overflow is the global router's, and DRC counts the router's markers.
+Area is standard-cell area. A dash means that the run did not reach the step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 14 9 9 8 9 6 9 8
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - partition synthesis, depths 2 to 4
+     - 1aec6b2
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 4,896 / 5,711 / 6,617
+     - first-synthesis
+   * - top synthesis
+     - 1aec6b2
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 4,137
+     - first-synthesis
+   * - partition, first outline
+     - 1aec6b2
+     - detailed placement
+     - +46.2
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - partition-outline
+   * - partition, first outline
+     - f3633cb
+     - GDS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5,036
+     - partition-outline
+   * - top, first outline, run 1
+     - f3633cb
+     - placement
+     - -805
+     - -604.6
+     - -
+     - -
+     - -
+     - -
+     - top-placement
+   * - top, first outline, run F
+     - f3633cb
+     - global route
+     - +6.8
+     - 0
+     - -
+     - 4,370
+     - -
+     - 12,313
+     - top-placement
+   * - partition sized after growth
+     - 926dec4
+     - GDS
+     - +7.3
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 4,966
+     - partition-outline
+   * - top on the wider die
+     - 926dec4
+     - global route
+     - -39.8
+     - -1.98
+     - -
+     - 5,007
+     - -
+     - -
+     - partition-outline
