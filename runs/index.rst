@@ -99,3 +99,13 @@ Area is standard-cell area. A dash means that the run did not reach the step.
      - -
      - -
      - partition-outline
+   * - partition sign-off, first outline
+     - 926dec4
+     - sign-off
+     - +12.9
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 5,036
+     - partition-signoff

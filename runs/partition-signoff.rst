@@ -1,0 +1,55 @@
+Partition sign-off, first routed outline
+========================================
+
+The sign-off command ran whole on the routed partition of the first outline (175.7 by 68.6 um, before
+the core was sized for growth), in both modes at the three corners:
+``signoff run signoff/wrb_part.toml --out build/signoff/wrb_part -j 8``, at the partition RTL with
+``ln_load`` and the back end of commit 926dec4. It took about an hour, with the timing audit of the shift
+mode at the slow corner the longest single step.
+
+Every check passed except three::
+
+    FAIL  mutants   control: 45 % (at least 70), 9 of 20 caught (1 others proved equivalent)
+    FAIL  ir        drop/VDD: 1.6746 % (at most 1), 11.7 mV at u_sram_0_lo.u_macro (13.576, 15.024)
+                    drop/VSS: 1.7183 % (at most 1), 12 mV at u_sram_3_lo.u_macro (75.352, 15.024)
+    ERROR record    runs/signoff.csv has no row for wrb_part
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS / TT / FF
+     - +12.9 / +67.3 / +96.0 ps
+   * - hold slack, func, SS / TT / FF
+     - +29.7 / +17.0 / +8.8 ps
+   * - hold slack, shift, FF
+     - +8.4 ps
+   * - clock latency (SS), skew, port skew
+     - 162.0 ps, 16.9 ps, 8.3 ps
+   * - clock slew at TT
+     - 35.1 ps (at most 60)
+   * - coverage, lines / branches
+     - 100% / 97.7%
+   * - mutants, all / control
+     - 90% / 45%
+   * - synthesized cells / placed cells
+     - 25,807 / 35,274
+   * - utilisation
+     - 60.6%
+   * - power on the workload (TT), macros
+     - 66.7 mW, 58.1 mW (estimate)
+   * - router violations, DRC, LVS
+     - 0, pass, pass
+
+The worst setup path is ``ln_valid[13]`` to its lane valid flop (+12.9 ps), the input with the 0.70 ns
+budget.
+
+The IR drop is highest at the macros of the far (south) edge, which draw 58 mW of the 67 mW and are fed
+only through the M6 pin straps from above. The drop limit of the partition is its 1.0% share of the 3%
+budget. The control mutants that survive change the reset terms of clock-gate enables in front of data
+registers and the reset of the mask slices, which no port shows. The record row is written by a whole run
+with ``--record`` once the design stops moving.
+
+This run predates the outline sized for 53% utilization, so its utilisation figure (60.6%) is not the
+current partition's, and it has to be repeated on the current outline.
