@@ -176,7 +176,7 @@ $(CHECKS)/netlist/rvt/%.v: $(CHECKS)/netlist/%.v
 	sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $< > $@
 
 # the last netlist of the CI flow against the partition sources, with the scan enable held low
-EQUIV_STAGE := global_place
+EQUIV_STAGE := detail_place
 
 equiv: $(BUILD)/synth_part/wrb_part.v $(CHECKS)/netlist/$(EQUIV_STAGE).v | $(LIBERTY)
 	$(EQUIV) --work $(CHECKS)/equiv --netlist $(CHECKS)/netlist/$(EQUIV_STAGE).v --top wrb_part \
