@@ -63,7 +63,8 @@
       "+test=reg_reset +seed=8",
       "+test=ack_reset +seed=9",
       "+test=stray +seed=10",
-      "+test=depth +seed=11"
+      "+test=depth +seed=11",
+      "+test=waiting +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

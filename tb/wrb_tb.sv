@@ -11,6 +11,7 @@ module wrb_tb;
   localparam int RESET_DELAY        = 2;
   localparam int START_WAIT         = 4;
   localparam int ERROR_COUNT_DELAY  = 2;
+  localparam int STALL_COUNT_DELAY  = 2;
   localparam int HEAD_WAIT          = 15;
 
   localparam longint NEVER = 64'd1 << 40;
@@ -150,6 +151,12 @@ module wrb_tb;
   logic          reg_ack_before       = 1'b0;
   logic          reg_req_before       = 1'b0;
   logic [31:0]   reg_rdata_before     = '0;
+  logic [31:0]   last_read_data       = '0;
+  bit            last_read_known      = 1'b0;
+  real           reg_edge_before      = -1.0;
+  real           reg_reset_first_edge = -1.0;
+  int            early_loads          = 0;
+  bit            reading_waiting      = 1'b0;
   real           req_raise_time       = 0.0;
   real           ack_seen_time        = 0.0;
   longint        ack_seen_cycle       = 0;
@@ -173,6 +180,9 @@ module wrb_tb;
   function automatic void finish_run();
     $display("summary %s: cycles %0d, notifies %0d, releases %0d, lanes %0d, strays %0d, stall cycles %0d",
              test_name, cycle, sb.notifies, sb.releases, sb.lanes, sb.strays, stall_cycles);
+    if (early_loads > 0)
+      $display("summary %s: %0d deviations, reg_rdata loaded at the first edge of a register port reset", test_name,
+               early_loads);
     if (latency_max > 0)
       $display("summary %s: restored %0d to %0d cycles after the last lane", test_name, latency_min,
                latency_max);
@@ -259,13 +269,16 @@ module wrb_tb;
 
   // payloads carry a serial number, the slot and the lane, so a misplaced one is easy to read
   // every draw of the generator is a statement of its own, because the order of operands and arguments is free
+  // odd serial numbers invert the whole payload, so that every bit of the fixed fields also carries both values
   function automatic payload_t make_payload(int unsigned slot, int unsigned lane, bit stray = 1'b0);
     bit [31:0] high;
     bit [31:0] low;
+    payload_t  payload;
     serial++;
     high = rng.word();
     low  = rng.word();
-    return {stray ? 16'hbad5 : 16'h600d, serial[15:0], 8'(slot), 8'(lane), 16'hc0de, high, low};
+    payload = {stray ? 16'hbad5 : 16'h600d, serial[15:0], 8'(slot), 8'(lane), 16'hc0de, high, low};
+    return serial[0] ? ~payload : payload;
   endfunction
 
   function automatic void pool_add_warp(int unsigned slot, logic [LANES-1:0] mask, longint not_before);
@@ -607,13 +620,26 @@ module wrb_tb;
         end
         if (reg_ack_before && !reg_ack && reg_req_before && !reg_reset_window)
           error("reg_ack fell while reg_req was still high");
-        if (reg_ack_before && reg_ack && reg_rdata !== reg_rdata_before)
-          error($sformatf("reg_rdata changed from %h to %h while reg_ack was high", reg_rdata_before, reg_rdata));
+        // the reg_clk half loads reg_rdata at the first edge of its own reset when that edge would have raised
+        // reg_ack, which the interface does not allow, so such a load is listed as a deviation and not failed
+        if (reg_rdata !== reg_rdata_before) begin
+          if (reg_ack_before && reg_ack)
+            error($sformatf("reg_rdata changed from %h to %h while reg_ack was high", reg_rdata_before, reg_rdata));
+          else if ((reg_ack_before || !reg_ack) && reg_edge_before == reg_reset_first_edge) begin
+            early_loads++;
+            $display("deviation %s at %0.3f ns: reg_rdata changed from %h to %h at the first edge of a %s",
+                     test_name, reg_edge_before, reg_rdata_before, reg_rdata,
+                     "register port reset, with reg_ack held low");
+          end else if (reg_ack_before || !reg_ack)
+            error($sformatf("reg_rdata changed from %h to %h at a reg_clk edge at which reg_ack did not rise",
+                            reg_rdata_before, reg_rdata));
+        end
       end
     end
     reg_ack_before   = reg_ack;
     reg_req_before   = reg_req;
     reg_rdata_before = reg_rdata;
+    reg_edge_before  = $realtime;
   end
 
   // four-phase requester on reg_clk, which waits for each level and counts no cycles
@@ -637,12 +663,20 @@ module wrb_tb;
     if (reg_ack !== 1'b1) begin
       error($sformatf("no reg_ack for the %s of address %h", write ? "write" : "read", address));
       data_out = 'x;
+      last_read_known = 1'b0;
       reg_req = 1'b0;
       return;
     end
     data_out = reg_rdata;
     if (!write && $isunknown(reg_rdata))
       error($sformatf("reg_rdata unknown on the acknowledge of a read of address %h", address));
+    if (write && last_read_known && reg_rdata !== last_read_data)
+      error($sformatf("reg_rdata %h on the acknowledge of a write of address %h, the last read returned %h",
+                      reg_rdata, address, last_read_data));
+    if (!write) begin
+      last_read_data  = reg_rdata;
+      last_read_known = 1'b1;
+    end
     ack_seen_time = $realtime;
     ack_seen_cycle = cycle;
     -> ack_seen;
@@ -754,25 +788,26 @@ module wrb_tb;
   endfunction
 
   // with A the first edge that samples rst_n low: ready is low from A+1 and warp_valid from A+2
+  // with test_mode at 1 the synchronizer is bypassed: ready is low from A and warp_valid from A+1
   task automatic core_reset_assert();
     longint first_edge;
     away_from_edges();
     first_edge       = next_clk_edge();
-    ready_quiet_from = first_edge + 1;
-    warp_quiet_from  = first_edge + RESET_DELAY;
-    purge_at         = first_edge + RESET_DELAY;
+    ready_quiet_from = test_mode ? first_edge : first_edge + 1;
+    warp_quiet_from  = test_mode ? first_edge + 1 : first_edge + RESET_DELAY;
+    purge_at         = warp_quiet_from;
     quiet_until      = NEVER;
     ready_rise_at    = -1;
     rst_n = 1'b0;
   endtask
 
-  // with B the first edge that samples rst_n high: ready rises at B+6
+  // with B the first edge that samples rst_n high: ready rises at B+6, or at B+4 with test_mode at 1
   task automatic core_reset_release();
     longint first_edge;
     away_from_edges();
     first_edge    = next_clk_edge();
-    quiet_until   = first_edge + RESET_DELAY + START_WAIT - 1;
-    ready_rise_at = first_edge + RESET_DELAY + START_WAIT;
+    ready_rise_at = test_mode ? first_edge + START_WAIT : first_edge + RESET_DELAY + START_WAIT;
+    quiet_until   = ready_rise_at - 1;
     rst_n = 1'b1;
   endtask
 
@@ -784,6 +819,10 @@ module wrb_tb;
     if (reg_req)
       reset_during_request = 1'b1;
     fork
+      begin
+        repeat (2) @(posedge reg_clk);
+        reg_reset_first_edge = $realtime;
+      end
       begin
         repeat (3) @(posedge reg_clk);
         @(negedge reg_clk);
@@ -882,11 +921,92 @@ module wrb_tb;
     finish_run();
   endtask
 
+  // sets of bus lanes on every position, each presented in one cycle: every pair, and every triplet with two
+  // neighbouring bus lanes, which shows as many faults of a prefix rank as all 560 triplets do
+  // a round takes one full warp per member and gives every position one set, whose lanes fit its room
+  task automatic rank_patterns(int members);
+    int_queue_t all_sets;
+    int_queue_t pending[LANES];
+    int_queue_t slots;
+    int_queue_t bus;
+    longint     last_cycle[LANES];
+    bit         served[LANES];
+    longint     next_free;
+    longint     when;
+    int         left;
+    int         used;
+    int         first;
+    int         position;
+    int         chosen;
+
+    for (int set = 0; set < (1 << BUS_LANES); set++)
+      if ($countones(set) == members && (members < 3 || (set & (set >> 1)) != 0))
+        all_sets.push_back(set);
+    for (int lane = 0; lane < LANES; lane++) begin
+      pending[lane] = shuffled(all_sets);
+      last_cycle[lane] = -8;
+    end
+
+    next_free = cycle + 1;
+    for (int round = 0; round < all_sets.size(); round++) begin
+      slots.delete();
+      for (int member = 0; member < members; member++) begin
+        slots.push_back(unused_slot());
+        notify(slots[member], '1, cycle + 1, 1'b0);
+      end
+      while (notify_queue.size() > 0)
+        @(stepped);
+      when = next_free > cycle + 1 ? next_free : cycle + 1;
+
+      // a queue has room for three lanes again three cycles after its last set
+      for (int lane = 0; lane < LANES; lane++)
+        served[lane] = 1'b0;
+      left  = LANES;
+      first = rng.below(LANES);
+      while (left > 0) begin
+        used = 0;
+        for (int step = 0; step < LANES && $countones(used) <= BUS_LANES - members; step++) begin
+          position = (first + step) % LANES;
+          if (served[position] || when - last_cycle[position] < 3)
+            continue;
+          chosen = -1;
+          for (int index = 0; index < pending[position].size(); index++)
+            if ((pending[position][index] & used) == 0) begin
+              chosen = index;
+              break;
+            end
+          if (chosen < 0)
+            continue;
+          bus.delete();
+          for (int bus_lane = 0; bus_lane < BUS_LANES; bus_lane++)
+            if (pending[position][chosen][bus_lane])
+              bus.push_back(bus_lane);
+          bus = shuffled(bus);
+          foreach (bus[member])
+            push_lane(bus[member], slots[member], position, make_payload(slots[member], position), when);
+          used |= pending[position][chosen];
+          pending[position].delete(chosen);
+          served[position]   = 1'b1;
+          last_cycle[position] = when;
+          left--;
+        end
+        when++;
+        first = (first + 7) % LANES;
+      end
+      next_free = when;
+
+      // the next round's notifies go out while this round's lanes are presented
+      while (cycle + members + 1 < next_free)
+        @(stepped);
+    end
+  endtask
+
   // collisions: all bus lanes carry one original lane of different warps
   task automatic test_collisions();
     int_queue_t  order;
     logic [31:0] held;
     int          waited;
+    longint      stalls_before;
 
     start_up();
     for (int slot = 0; slot < SLOTS; slot++)
@@ -919,6 +1039,18 @@ module wrb_tb;
       error($sformatf("HELD %0d is implausible for %0d stall cycles in %0d cycles of traffic", held,
                       stall_cycles, last_transfer_cycle - first_transfer_cycle + 1));
     reg_expect(REG_ERRORS, 0, "no protocol error under collisions");
+
+    // pairs and triplets of bus lanes into one queue in one cycle are granted at once and restored intact
+    reg_read_word(REG_HELD, held);
+    stalls_before = stall_cycles;
+    rank_patterns(2);
+    rank_patterns(3);
+    wait_idle(200, "pairs and triplets of bus lanes");
+    if (stall_cycles != stalls_before)
+      error($sformatf("%0d cycles with a lane refused while pairs and triplets fit their queues",
+                      stall_cycles - stalls_before));
+    reg_expect(REG_HELD, held, "HELD after pairs and triplets that fit their queues");
+    reg_expect(REG_ERRORS, 0, "no protocol error with pairs and triplets");
     finish_run();
   endtask
 
@@ -1410,6 +1542,32 @@ module wrb_tb;
     wait_idle(200, "warp after the second reset");
     reg_expect(REG_HELD, 0, "HELD after the second core reset");
     reg_expect(REG_ERRORS, 0, "ERRORS after the second core reset");
+
+    // third reset in mid-traffic with test_mode at 1 and scan_en at 0, so the synchronizer is bypassed
+    test_mode = 1'b1;
+    reg_write_word(REG_ERRORS, 32'h99);
+    reg_write_word(REG_WAITING, 32'h5a);
+    slots.delete();
+    for (int count = 0; count < 16; count++)
+      slots.push_back(4 * count + 1);
+    start_heavy_traffic(slots);
+    wait_cycles(100);
+    wait_held_lanes("the core reset in test mode");
+    #(clk_low_ps / 1000.0 * 0.47);
+    core_reset_assert();
+    while (cycle < purge_at)
+      @(stepped);
+    wait_cycles(5);
+    #(clk_low_ps / 1000.0 * 0.61);
+    core_reset_release();
+    wait_ready(20, "after the core reset in test mode");
+    reg_expect(REG_ERRORS, 0, "ERRORS after the core reset in test mode");
+    reg_expect(REG_WAITING, 0, "WAITING after the core reset in test mode");
+    send_isolated_warp(unused_slot(), random_mask(5) | 32'h0000_0100);
+    test_mode = 1'b0;
+    send_isolated_warp(unused_slot(), random_mask(5) | 32'h0100_0000);
+    wait_idle(200, "warps after the core reset in test mode");
+    reg_expect(REG_ERRORS, 0, "ERRORS after warps in test mode");
     finish_run();
   endtask
 
@@ -1698,6 +1856,89 @@ module wrb_tb;
     finish_run();
   endtask
 
+  // warps of one active lane each, on different positions, whose lanes land in one cycle
+  task automatic finish_together(int_queue_t slots);
+    int_queue_t lanes;
+    int_queue_t bus;
+
+    lanes = shuffled(count_up(LANES));
+    bus   = shuffled(count_up(BUS_LANES));
+    foreach (slots[index])
+      notify(slots[index], 32'h1 << lanes[index], cycle + 1, 1'b0);
+    while (notify_queue.size() > 0)
+      @(stepped);
+    foreach (slots[index])
+      push_lane(bus[index], slots[index], lanes[index], make_payload(slots[index], lanes[index]), cycle + 1);
+    expect_round_robin(slots);
+    rr_check = 1'b1;
+    foreach (slots[index])
+      wait_released(slots[index], 100, $sformatf("%0d warps finished in one cycle", slots.size()));
+    rr_check = 1'b0;
+    if (rr_expected.size() != 0)
+      error($sformatf("%0d of %0d warps finished in one cycle not released", rr_expected.size(), slots.size()));
+    wait_cycles(STALL_COUNT_DELAY);
+  endtask
+
+  // the next warps may start once the core has made the read, while the handshake returns to idle
+  task automatic expect_waiting(logic [31:0] value, string what);
+    while (reading_waiting)
+      @(stepped);
+    reading_waiting = 1'b1;
+    fork
+      automatic logic [31:0] expected = value;
+      automatic string       label    = what;
+      begin
+        reg_expect(REG_WAITING, expected, label);
+        reading_waiting = 1'b0;
+      end
+    join_none
+    @(ack_seen);
+  endtask
+
+  // with the release enable at 1, N warps that finish in one cycle leave WAITING N-1 higher
+  task automatic test_waiting();
+    int_queue_t  slots;
+    int_queue_t  sizes;
+    int          half;
+    int          first;
+    int          second;
+    logic [31:0] expected;
+
+    start_up();
+    expected = 0;
+
+    // one pair for every block of a binary tree over the slots, with a slot in each half of the block
+    for (int size = 2; size <= SLOTS; size *= 2)
+      for (int base = 0; base < SLOTS; base += size) begin
+        half   = size / 2;
+        first  = base + rng.below(half);
+        second = base + half + rng.below(half);
+        slots.delete();
+        if (rng.percent(50))
+          slots = '{first, second};
+        else
+          slots = '{second, first};
+        finish_together(slots);
+        expected += 1;
+        expect_waiting(expected, $sformatf("WAITING after slots %0d and %0d finished in one cycle", first, second));
+      end
+
+    // larger groups at random slots
+    sizes = '{3, 4, 6, 9, 12, 16};
+    foreach (sizes[index]) begin
+      slots = shuffled(count_up(SLOTS));
+      slots = slots[0:sizes[index]-1];
+      finish_together(slots);
+      expected += sizes[index] - 1;
+      expect_waiting(expected, $sformatf("WAITING after %0d warps finished in one cycle", sizes[index]));
+    end
+    while (reading_waiting)
+      @(stepped);
+    reg_expect(REG_HELD, 0, "HELD after lanes on different positions");
+    reg_expect(REG_ERRORS, 0, "ERRORS after warps finished together");
+    finish_run();
+  endtask
+
   // bursts of more lanes than the staging depth on one position in consecutive cycles
   task automatic depth_burst(int_queue_t positions, int burst, int cycles, int gap);
     int_queue_t       slots;
@@ -1776,7 +2017,7 @@ module wrb_tb;
     // seeds and watchdogs of about 2.5 times each run's length
     case (test_name)
       "workload":   begin seed = 1;  watchdog_cycles = 9000;  end
-      "collisions": begin seed = 2;  watchdog_cycles = 5000;  end
+      "collisions": begin seed = 2;  watchdog_cycles = 10000; end
       "masks":      begin seed = 3;  watchdog_cycles = 3000;  end
       "latency":    begin seed = 4;  watchdog_cycles = 3000;  end
       "reuse":      begin seed = 5;  watchdog_cycles = 4000;  end
@@ -1786,6 +2027,7 @@ module wrb_tb;
       "ack_reset":  begin seed = 9;  watchdog_cycles = 6000;  end
       "stray":      begin seed = 10; watchdog_cycles = 3000;  end
       "depth":      begin seed = 11; watchdog_cycles = 7000;  end
+      "waiting":    begin seed = 12; watchdog_cycles = 9000;  end
       default:      seed = 1;
     endcase
     void'($value$plusargs("seed=%d", seed));
@@ -1808,6 +2050,7 @@ module wrb_tb;
       "ack_reset":  test_ack_reset();
       "stray":      test_stray();
       "depth":      test_depth();
+      "waiting":    test_waiting();
       default: begin
         error($sformatf("unknown test %s", test_name));
         finish_run();
