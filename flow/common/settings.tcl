@@ -61,6 +61,10 @@ set straps {
 }
 set strap_guard 0.1
 
+# Each macro draws several milliwatts through its M4 pins, so it takes M5 straps of its own at a fifth of the core's
+# pitch. With one pair of the core's straps across each macro, the static drop there was 1.7%.
+set macro_straps {width 0.12 spacing 0.072 pitch 1.08 offset 0.54}
+
 # scan
 set scan_swap {
   DFFHQNx1 SDFHx1
@@ -88,8 +92,13 @@ set clock_cluster_size 24
 set clock_wire_layers {M4 M5}
 
 # repair after the tree, at the slow and the fast corner in both modes
-# The delay cells are barred with the other small cells for synthesis, and freed for hold repair alone.
 set hold_margin 10
+
+# Hold repair keeps this much setup slack. The lane valid inputs arrive 0.7 ns into the period and need delay cells
+# for the zero minimum of the shift mode, so their paths cannot have both margins in full.
+set hold_setup_margin 10
+
+# The delay cells are barred with the other small cells for synthesis, and freed for hold repair alone.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # routing and finish

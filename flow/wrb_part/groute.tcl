@@ -16,7 +16,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 check_placement

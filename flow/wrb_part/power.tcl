@@ -22,9 +22,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# macros take their M4 supply pins from the M5 straps that cross them
+# macros take their M4 supply pins from straps of their own, joined to the M6 straps above
 define_pdn_grid -name macros -macro -default -halo [list $macro_halo $macro_halo]
+dict with macro_straps {
+  add_pdn_stripe -grid macros -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

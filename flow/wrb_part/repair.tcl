@@ -14,7 +14,7 @@ report_scenes
 
 # hold at every scene, the macro inputs and the partition ports among them
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 check_placement
