@@ -66,8 +66,9 @@ module wrb_regport (
   end
 
   // the core holds its read data while its acknowledge level is high
+  // a load at an edge where the port reset holds reg_ack low would change reg_rdata without an acknowledge
   always_ff @(posedge reg_clk) begin
-    if (ack_synced && !reg_ack) begin
+    if (port_rst_n && ack_synced && !reg_ack) begin
       reg_rdata <= read_data;
     end
   end

@@ -35,3 +35,9 @@ on registers that are always written before they are read. The partition's contr
 same kind (reset terms of gate enables in front of staging and egress data, the reset of the mask
 slices), so no test at the ports can catch them. The partition's mutant check stays open in
 ``signoff/pending``.
+
+The new check on ``reg_rdata`` found one edge that the specification forbids: when a register port reset
+took effect at the edge that would have raised ``reg_ack``, ``reg_rdata`` was loaded while ``reg_ack`` stayed
+low (run ``reg_reset``, 578.876 ns). The load in ``wrb_regport`` is now qualified by the port's
+synchronized reset, and the check is strict at every edge. All 12 runs pass in the simulator after the
+change.

@@ -154,8 +154,6 @@ module wrb_tb;
   logic [31:0]   last_read_data       = '0;
   bit            last_read_known      = 1'b0;
   real           reg_edge_before      = -1.0;
-  real           reg_reset_first_edge = -1.0;
-  int            early_loads          = 0;
   bit            reading_waiting      = 1'b0;
   real           req_raise_time       = 0.0;
   real           ack_seen_time        = 0.0;
@@ -180,9 +178,6 @@ module wrb_tb;
   function automatic void finish_run();
     $display("summary %s: cycles %0d, notifies %0d, releases %0d, lanes %0d, strays %0d, stall cycles %0d",
              test_name, cycle, sb.notifies, sb.releases, sb.lanes, sb.strays, stall_cycles);
-    if (early_loads > 0)
-      $display("summary %s: %0d deviations, reg_rdata loaded at the first edge of a register port reset", test_name,
-               early_loads);
     if (latency_max > 0)
       $display("summary %s: restored %0d to %0d cycles after the last lane", test_name, latency_min,
                latency_max);
@@ -620,17 +615,10 @@ module wrb_tb;
         end
         if (reg_ack_before && !reg_ack && reg_req_before && !reg_reset_window)
           error("reg_ack fell while reg_req was still high");
-        // the reg_clk half loads reg_rdata at the first edge of its own reset when that edge would have raised
-        // reg_ack, which the interface does not allow, so such a load is listed as a deviation and not failed
         if (reg_rdata !== reg_rdata_before) begin
           if (reg_ack_before && reg_ack)
             error($sformatf("reg_rdata changed from %h to %h while reg_ack was high", reg_rdata_before, reg_rdata));
-          else if ((reg_ack_before || !reg_ack) && reg_edge_before == reg_reset_first_edge) begin
-            early_loads++;
-            $display("deviation %s at %0.3f ns: reg_rdata changed from %h to %h at the first edge of a %s",
-                     test_name, reg_edge_before, reg_rdata_before, reg_rdata,
-                     "register port reset, with reg_ack held low");
-          end else if (reg_ack_before || !reg_ack)
+          else if (reg_ack_before || !reg_ack)
             error($sformatf("reg_rdata changed from %h to %h at a reg_clk edge at which reg_ack did not rise",
                             reg_rdata_before, reg_rdata));
         end
@@ -819,10 +807,6 @@ module wrb_tb;
     if (reg_req)
       reset_during_request = 1'b1;
     fork
-      begin
-        repeat (2) @(posedge reg_clk);
-        reg_reset_first_edge = $realtime;
-      end
       begin
         repeat (3) @(posedge reg_clk);
         @(negedge reg_clk);
