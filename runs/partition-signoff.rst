@@ -53,3 +53,29 @@ with ``--record`` once the design stops moving.
 
 This run predates the outline sized for 53% utilization, so its utilisation figure (60.6%) is not the
 current partition's, and it has to be repeated on the current outline.
+
+Current outline
+---------------
+
+The whole run was repeated on the partition sized for 53% with its own M5 straps over the macros (back
+end of commit 40a58ef, same command). Every check passed except the control mutants and the record
+row, which stay open, and the IR check, which failed only because its pending row was stale: the drop
+fell from 1.72% to 0.61%, and the row was removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup / hold slack (worst over modes and corners)
+     - +5.6 ps / +8.3 ps
+   * - clock latency (SS), skew
+     - 175.1 ps, 18.5 ps
+   * - static IR drop
+     - 0.61% (at most 1.0%, estimate with each macro's Liberty clock power)
+   * - utilisation, placed cells
+     - 53.2%, 35,016
+   * - coverage, lines / branches
+     - 100% / 100%
+   * - power on the workload (TT)
+     - 67.5 mW (estimate)
