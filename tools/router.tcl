@@ -1,0 +1,13 @@
+# the router's own commands behind the names that the flow's scripts use
+
+# nets kept to a range of routing layers by both routers and by repair
+proc keep_nets_on_layers {layers nets} {
+  set_net_routing -layers $layers $nets
+}
+
+# setup and hold repair on the routed database, each round routed again and extracted with the given rules
+proc repair_extracted_timing {rounds setup_margin hold_margin rules bottom_layer top_layer} {
+  repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+}
