@@ -60,3 +60,13 @@ flat_timing-bad: | $(LIBERTY)
 	  --sdc 'tests/cases/flat_bad/wrb_top_{mode}.sdc' --liberty-dir $(FLAT_LIBERTY_DIR) --timer '$(FLAT_TIMER)' \
 	  $(addprefix --lef ,$(FLAT_LEF)) --out $(FIGURES_OUT)/flat_bad; \
 	  test $$? -eq 1
+
+# quick static drop of the top, fed as sign-off feeds it, for judging a grid before a sign-off run
+# The sign-off command's analysis engine takes a hardened block's current at the centre of each of its supply pin
+# shapes, and the router's spreads it over the pins, so the quick analysis runs in the former.
+IR_QUICK_TIMER := openroad -no_splash -threads $(THREADS) -exit
+.PHONY: ir_quick
+ir_quick: | $(LIBERTY)
+	python3 -B scripts/ir_quick.py signoff/wrb_top.toml --def $(BUILD)/wrb_top/final.def \
+	  --part-lef $(BUILD)/wrb_part/abstract/wrb_part.lef --part-lib $(BUILD)/wrb_part/abstract/wrb_part_TT.lib \
+	  --timer '$(IR_QUICK_TIMER)' --out $(BUILD)/checks/ir_quick $(IR_QUICK_ARGS)

@@ -61,6 +61,12 @@ set straps {
 }
 set strap_guard 0.1
 
+# Partition supply pins are squares on the M6 straps where the top's M7 stubs cross them, every 10 um. Pins along the
+# whole strap would take the partition's current in at one point of each strap, in the middle of the partition.
+set supply_pin_pitch 10.0
+set supply_pin_offsets {VDD 7.5 VSS 2.5}
+set supply_pin_width 0.544
+
 # Each macro draws several milliwatts through its M4 pins, so it takes M5 straps of its own at a fifth of the core's
 # pitch. With one pair of the core's straps across each macro, the static drop there was 1.7%.
 set macro_straps {width 0.12 spacing 0.072 pitch 1.08 offset 0.54}

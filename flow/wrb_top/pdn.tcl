@@ -40,6 +40,54 @@ foreach {orient halo} {R0 {0 6 0 0} MX {0 0 0 0}} {
 
 pdngen
 
+# every partition supply pin must lie under an M7 stub of its net, or its share of the current has no way up
+set block [ord::get_db_block]
+set unreached 0
+set reached 0
+foreach net_name {VDD VSS} {
+  set stubs {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+        dict lappend stubs [expr {[$box xMin] / 10000}] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "wrb_part"} continue
+    set frame [$inst getBBox]
+    set orient [$inst getOrient]
+    foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set x0 [expr {[$frame xMin] + [$box xMin]}]
+        set x1 [expr {[$frame xMin] + [$box xMax]}]
+        switch $orient {
+          R0 {lassign [list [expr {[$frame yMin] + [$box yMin]}] [expr {[$frame yMin] + [$box yMax]}]] y0 y1}
+          MX {lassign [list [expr {[$frame yMax] - [$box yMax]}] [expr {[$frame yMax] - [$box yMin]}]] y0 y1}
+          default {error "[$inst getName] stands in $orient, not R0 or MX"}
+        }
+        set found 0
+        foreach bucket [list [expr {$x0 / 10000 - 1}] [expr {$x0 / 10000}]] {
+          if {![dict exists $stubs $bucket]} continue
+          foreach stub [dict get $stubs $bucket] {
+            lassign $stub sx0 sy0 sx1 sy1
+            if {$sx0 <= $x0 && $sx1 >= $x1 && $sy0 <= $y0 && $sy1 >= $y1} {
+              set found 1
+              break
+            }
+          }
+          if {$found} break
+        }
+        incr [expr {$found ? "reached" : "unreached"}]
+      }
+    }
+  }
+}
+puts "pdn: $reached partition supply pins under a stub of their net, $unreached not"
+if {$unreached} {
+  error "$unreached partition supply pins have no M7 stub of their net above them"
+}
+
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
