@@ -26,10 +26,17 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# port budgets from the mean clock arrival at the registers
+# port budgets from the mean clock arrival at the top's own registers
+# Flat timing loads the partitions' registers too, so it picks the reference pins among the top's registers itself
+# and passes them in port_reference.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set register_port [at_mean_arrival reg_clk]
+if {[info exists ::port_reference]} {
+  set core [list -clock clk -reference_pin [get_pins [dict get $::port_reference clk]]]
+  set register_port [list -clock reg_clk -reference_pin [get_pins [dict get $::port_reference reg_clk]]]
+} else {
+  set core [at_mean_arrival clk]
+  set register_port [at_mean_arrival reg_clk]
+}
 
 # return bus
 set_input_delay {*}$core -max 455 [get_ports {ret_valid* ret_data* ret_lane* ret_slot*}]

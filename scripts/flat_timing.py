@@ -14,7 +14,7 @@ from concurrent.futures import ThreadPoolExecutor
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")
 
 # sessions: corner, mode; setup is judged at the slow corner, hold at both
-SESSIONS = [("SS", "func"), ("SS", "shift"), ("FF", "func"), ("FF", "shift")]
+SESSIONS = [("SS", "func"), ("SS", "shift"), ("TT", "func"), ("FF", "func"), ("FF", "shift")]
 TARGET_CORNER = "SS"
 CORE_CLOCK = "clk"
 MAX_INSERTION_PS = 590.0
@@ -86,6 +86,7 @@ class Session:
         self.macros = {}  # group -> [(pin, early, late)]
         self.part_clocks = {}  # instance -> [(pin, early, late)]
         self.ports = []  # (instance, port, direction, loads, slack)
+        self.references = {}  # clock -> (registers, untimed, mean, pin, arrival)
         self.read(path)
 
     def read(self, path):
@@ -114,6 +115,9 @@ class Session:
                         self.part_clocks.setdefault(words[1], []).append((words[2], number(words[3]), number(words[4])))
                     elif kind == "port":
                         self.ports.append((words[1], words[2], words[3], int(words[4]), number(words[5])))
+                    elif kind == "reference":
+                        self.references[words[1]] = (int(words[2]), int(words[3]), float(words[4]), words[5],
+                                                     float(words[6]))
                     elif kind == "end":
                         ended = True
                 except (IndexError, ValueError):
@@ -126,7 +130,8 @@ class Session:
                                (f"{CORE_CLOCK} flops", CORE_CLOCK not in self.flops),
                                ("macro clock pins", not self.macros),
                                ("partition clock pins", set(self.part_clocks) != set(self.instances)),
-                               ("partition ports", not self.ports)):
+                               ("partition ports", not self.ports),
+                               (f"{CORE_CLOCK} port budget reference", CORE_CLOCK not in self.references)):
             if empty:
                 raise Unreadable(f"{path} has no {section}")
         if None in self.slack["setup"] + self.slack["hold"]:
@@ -255,6 +260,9 @@ def write_report(path, sessions, findings, sections):
                      f"Hold WNS {session.slack['hold'][0]:.1f} ps, TNS {session.slack['hold'][1]:.1f} ps.")
         lines.append(f"Skew over {CORE_CLOCK} flops and macro clock pins {skew:.1f} ps. "
                      f"Latest clock pin {worst_insertion:.1f} ps.")
+        for clock, (registers, untimed, mean, pin, arrival) in sorted(session.references.items()):
+            lines.append(f"Top port budgets on {clock} refer to {pin} at {arrival:.1f} ps, nearest the mean "
+                         f"{mean:.1f} ps of the top's {registers} registers ({untimed} without an arrival).")
         counts = session.annotation
         lines.append(f"Parasitics: {counts['unannotated']} unannotated and {counts['partial']} partly annotated drivers "
                      f"of loaded nets, and {counts['open']} drivers without loads.")

@@ -70,10 +70,50 @@ set clock_tree_built 1
 read_sdc [need_file [need FLAT_SDC]]
 set_propagated_clock [all_clocks]
 
+# The top's port budgets refer to the mean clock arrival at the top's own registers, as in the top's sign-off. The
+# register nearest that mean becomes the reference, and the constraints are read again with it.
+proc midway_arrival {pin clock_name} {
+  with_output_to_variable text {report_arrival -digits 3 $pin}
+  if {![regexp "\\($clock_name \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $text -> early late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
+}
+set reference_lines {}
+set port_reference {}
+foreach clock_name {clk reg_clk} {
+  if {![llength [get_clocks -quiet $clock_name]]} continue
+  set arrivals {}
+  set untimed 0
+  foreach pin [all_registers -clock [get_clocks $clock_name] -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[string first / [get_full_name $cell]] >= 0 || [string match ICG* [get_property $cell ref_name]]} continue
+    set arrival [midway_arrival $pin $clock_name]
+    if {$arrival eq ""} {
+      incr untimed
+      continue
+    }
+    dict set arrivals [get_full_name $pin] $arrival
+  }
+  if {![dict size $arrivals]} {
+    puts "FLAT_ERROR no top register with a $clock_name arrival"
+    exit 1
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set nearest [lindex [lsort -real -index 1 [lmap {pin arrival} $arrivals {list $pin [expr {abs($arrival - $mean)}]}]] 0 0]
+  dict set port_reference $clock_name $nearest
+  lappend reference_lines "reference $clock_name [dict size $arrivals] $untimed $mean $nearest [dict get $arrivals $nearest]"
+}
+read_sdc [need_file [need FLAT_SDC]]
+set_propagated_clock [all_clocks]
+
 puts "FLAT_STEP figures [clock seconds]"
 set out [open $out_path w]
 puts $out "session $corner $mode"
 puts $out "instances [llength $instances] $instances"
+foreach line $reference_lines {
+  puts $out $line
+}
 
 # parasitic annotation
 # Drivers on no net or without loads, such as unused macro outputs, are counted apart from unannotated nets.
