@@ -12,16 +12,20 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # The tree takes super low threshold cells, as in the partition, since a stage of the top's tree costs 40 to 55 ps at
 # the slow corner in low threshold cells. They are a few hundred of the top's cells.
 set top_clock_flavour SL
-set entry_buffer BUFx8_ASAP7_75t_SL
-set trunk_buffer BUFx24_ASAP7_75t_SL
+set entry_buffer BUFx16f_ASAP7_75t_SL
+set trunk_buffer BUFx16f_ASAP7_75t_SL
 set tap_buffer BUFx24_ASAP7_75t_SL
 set leaf_buffer BUFx12f_ASAP7_75t_SL
 set gates_buffer BUFx16f_ASAP7_75t_SL
-set trunk_step 105
+# Trunk wires are 0.16 um wide, the first width of the kit's table above the minimum. Routed and extracted at the
+# slow corner, a chain of these buffers took 19 ps for each 100 um at 200 um hops, against 34 ps at 100 um hops on
+# wires of twice the minimum width (scripts/trunk_curve.tcl, runs/clock-insertion.rst). Longer hops gain less than a
+# picosecond and raise the slew past 45 ps.
+set trunk_step 215
 set trunk_layers M6-M7
 set top_clock_wire_layers {M5 M6}
-set trunk_ndr_width {M5:M7 *2}
-set trunk_ndr_spacing {M5:M7 *2}
+set trunk_ndr_width {M6:M7 0.16}
+set trunk_ndr_spacing {M6:M7 0.064}
 set top_clock_buffers $clock_buffers
 set top_cluster_size 32
 set top_cluster_diameter 60
@@ -79,6 +83,78 @@ proc column_of {x} {
   return $best
 }
 
+# Clock gates whose registers lie in several columns get a copy in each further column, on the same enable, so that
+# no gate's tree spans more than one column. Each copy stands at its registers' centre. With gate_cluster_limit above
+# zero, a column's share of more than that many registers is split along the spine into clusters with a copy each.
+# Clusters of 130 made 62 copies in place of 38 and raised the tree's target from 546 to 565 ps, with setup at
+# -96.9 ps after global route against +21.1 ps (runs/clock-insertion.rst), so columns are not split.
+set gate_cluster_limit 0
+set gate_copies 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set by_column {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] ok x y
+    dict lappend by_column [column_of $x] [list $x $iterm]
+  }
+  set clusters {}
+  dict for {column loads} $by_column {
+    set count 1
+    if {$gate_cluster_limit > 0} {
+      set count [expr {int(ceil([llength $loads] / double($gate_cluster_limit)))}]
+    }
+    set loads [lsort -integer -index 0 $loads]
+    for {set k 0} {$k < $count} {incr k} {
+      set first [expr {$k * [llength $loads] / $count}]
+      set last [expr {($k + 1) * [llength $loads] / $count - 1}]
+      set name [expr {$count > 1 ? "column${column}_$k" : "column$column"}]
+      lappend clusters $name $column [lmap load [lrange $loads $first $last] {lindex $load 1}]
+    }
+  }
+  if {[llength $clusters] < 6} continue
+  lassign [$inst getLocation] gate_x gate_y
+  set home_column [column_of $gate_x]
+  set home ""
+  foreach {name column loads} $clusters {
+    if {$column == $home_column && $home eq ""} {
+      set home $name
+    }
+  }
+  if {$home eq ""} {
+    set home [lindex $clusters 0]
+  }
+  foreach {name column loads} $clusters {
+    if {$name eq $home} continue
+    set copy_name "[$inst getName]_$name"
+    set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${copy_name}_gclk]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] ok x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set x [expr {round($sum_x / [llength $loads])}]
+    set y [expr {min(max(round($sum_y / [llength $loads]), $spine_bottom), $spine_top - 1000)}]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+  }
+}
+global_connect
+puts "clock: $gate_copies clock gate copies, one for each further column or cluster of a gate's registers"
+
 # trunk and taps by script
 # Each buffer is placed at a point of the plan and legalized with the rest. The trunk runs from the spine's east end to
 # its centre, then splits into two branches of equal length to the quarter points and from there to the column taps.
@@ -126,7 +202,9 @@ set east [expr {[lindex [dict get $columns 3] 1] - 4 * $dbu}]
 set centre [expr {([$die xMin] + [$die xMax]) / 2}]
 set quarter(left) [expr {([lindex [dict get $columns 0] 0] + [lindex [dict get $columns 1] 1]) / 2}]
 set quarter(right) [expr {([lindex [dict get $columns 2] 0] + [lindex [dict get $columns 3] 1]) / 2}]
-# The clock pin's driver is weak, so the first buffer sits at the spine's corner nearest the pin and is small.
+
+# The clock pin's driver is weak, so the first buffer sits at the spine's corner nearest the pin, and the pin's
+# wire down the east margin takes the trunk's wide rule.
 set net [add_clock_buffer clock_entry $entry_buffer $east [expr {$spine_top - 2 * $dbu}] $clock_net]
 set net [add_clock_buffer clock_trunk0 $trunk_buffer $east $spine_middle $net]
 set centre_net [add_trunk_run clock_trunk $east $centre $net]
@@ -162,10 +240,10 @@ foreach iterm $top_sinks {
 
 # wide, spaced wires on the trunk and taps
 create_ndr -name clock_trunk -width $trunk_ndr_width -spacing $trunk_ndr_spacing
-foreach net $trunk_nets {
+foreach net [concat [list $clock_net] $trunk_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_net_routing -layers $trunk_layers [get_nets [lmap net $trunk_nets {$net getName}]]
+keep_nets_on_layers $trunk_layers [get_nets [lmap net [concat [list $clock_net] $trunk_nets] {$net getName}]]
 detailed_placement
 foreach net $trunk_nets {
   foreach iterm [$net getITerms] {

@@ -45,8 +45,7 @@ extract_parasitics -ext_model_file $rcx_rules
 read_top_constraints
 report_scenes
 unset_dont_use [get_lib_cells $hold_cells]
-repair_routed_timing -rounds 3 -setup_margin 10 -hold_margin 2 -extract_args [list -ext_model_file $rcx_rules] \
-  -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
+repair_extracted_timing 3 10 2 $rcx_rules M2 M7
 
 # useful skew at the last late registers
 # Sign-off's extraction puts the registers' mean clock arrival, and with it the port budgets, about 8 ps later than

@@ -1,5 +1,6 @@
 source flow/common/settings.tcl
 source flow/common/setup.tcl
+source flow/wrb_top/procs.tcl
 source flow/scan/swap.tcl
 source flow/scan/stitch.tcl
 
@@ -42,7 +43,7 @@ foreach inst [$block getInsts] {
 }
 set control_nets [get_nets [dict keys $names]]
 puts "place: [llength $control_nets] partition control nets on M4-M7"
-set_net_routing -layers M4-M7 $control_nets
+keep_nets_on_layers M4-M7 $control_nets
 
 # Routability swells cells where routes crowd. A density of 0.5 keeps the admission and release logic compact,
 # which left about 700 fewer tracks over capacity at the spine's centre than 0.35 did.
@@ -117,7 +118,7 @@ foreach bterm [$block getBTerms] {
     lappend names [[$bterm getNet] getName]
   }
 }
-set_net_routing -layers M4-M7 [get_nets $names]
+keep_nets_on_layers M4-M7 [get_nets $names]
 
 # a buffer behind every input port that reaches logic
 # Ports that load only buffers or registers are left as they are, since buffering all 2,300 inputs cost setup at the

@@ -1,3 +1,5 @@
+source tools/router.tcl
+
 # clock arrival at the top's registers of each clock and at the partition clock pins, midway between early and late
 proc report_top_clock_sinks {scene file} {
   set rows {}
