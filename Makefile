@@ -102,7 +102,7 @@ wrb_top_ENV := NETLIST=$(BUILD)/synth_top/wrb_top.v SDC=constraints/wrb_top_func
   PART_LEF=$(PART_ABSTRACT)/wrb_part.lef PART_LIB=$(PART_ABSTRACT)/wrb_part_SS.lib
 
 $(eval $(call level_rules,wrb_part,$(PART_STAGES),part,))
-$(eval $(call level_rules,wrb_top,$(TOP_STAGES),top,$(PART_VIEWS)))
+$(eval $(call level_rules,wrb_top,$(TOP_STAGES),top,$(PART_VIEWS) tools/router.tcl))
 
 $(PART_ABSTRACT)/abstract.key: FORCE $(BUILD)/wrb_part/$(PART_ABSTRACT_FROM).key
 	$(call write_key,cat $(BUILD)/wrb_part/$(PART_ABSTRACT_FROM).key; sha1sum $(FLOW_COMMON) flow/wrb_part/abstract.tcl constraints/wrb_part_func.sdc)
@@ -125,22 +125,35 @@ GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/a
 GDS_CELLS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(BUILD)/wrb_part/final_gds.key: FORCE $(BUILD)/wrb_part/final.key
-	$(call write_key,cat $(BUILD)/wrb_part/final.key; sha1sum flow/common/gds.py flow/common/picture.py)
+	$(call write_key,cat $(BUILD)/wrb_part/final.key; sha1sum flow/common/gds.py)
 
 $(BUILD)/wrb_part/final.gds: $(BUILD)/wrb_part/final_gds.key | $(BUILD)/wrb_part/final.odb
 	$(call TIMER,$(BUILD)/wrb_part/logs/gds) $(KLAYOUT_PYTHON) flow/common/gds.py --tech $(KIT)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --cells ,$(GDS_CELLS)) --empty fakeregfile_64x64 \
 	  $(BUILD)/wrb_part/final.def $@ > $(BUILD)/wrb_part/logs/gds.log 2>&1 || { tail -20 $(BUILD)/wrb_part/logs/gds.log; exit 1; }
 
-$(BUILD)/wrb_part/final.png: $(BUILD)/wrb_part/final.gds
-	$(KLAYOUT_PYTHON) flow/common/picture.py --layers $(KIT)/KLayout/asap7.lyp --width 800 $< $@
+# Pictures have keys of their own, so that a change of drawing redraws only the picture. Fill, taps and vias are
+# left out, and the supply mesh is drawn as thin lines or not at all, because it would cover the cells.
+PICTURE_OPTIONS = --lef $(KIT)/lef/fakeregfile_64x64.lef --skip "VIA.*|FILLER.*|DECAP.*|TAPCELL.*"
+PART_PICTURE_OPTIONS = $(PICTURE_OPTIONS) --width 800 --straps M5,M6
+TOP_PICTURE_OPTIONS = $(PICTURE_OPTIONS) --width 1200 --clock clk
+
+# level, name of its picture options
+define picture_rules
+$(BUILD)/$(1)/final_png.key: FORCE $(BUILD)/$(1)/final_gds.key
+	$$(call write_key,cat $(BUILD)/$(1)/final_gds.key; sha1sum flow/common/picture.py; echo '$$($(2))')
+
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final_png.key | $(BUILD)/$(1)/final.gds
+	$(KLAYOUT_PYTHON) flow/common/picture.py $($(2)) --def $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds $$@ \
+	  > $(BUILD)/$(1)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
+endef
 
 wrb_part-gds: $(BUILD)/wrb_part/final.gds $(BUILD)/wrb_part/final.png
 .PHONY: wrb_part-gds
 
 # top GDS, with the partition's GDS merged into its eight instances
 $(BUILD)/wrb_top/final_gds.key: FORCE $(BUILD)/wrb_top/final.key $(BUILD)/wrb_part/final_gds.key
-	$(call write_key,cat $(BUILD)/wrb_top/final.key $(BUILD)/wrb_part/final_gds.key; sha1sum flow/common/gds.py flow/common/picture.py)
+	$(call write_key,cat $(BUILD)/wrb_top/final.key $(BUILD)/wrb_part/final_gds.key; sha1sum flow/common/gds.py)
 
 $(BUILD)/wrb_top/final.gds: $(BUILD)/wrb_top/final_gds.key | $(BUILD)/wrb_top/final.odb $(BUILD)/wrb_part/final.gds
 	$(call TIMER,$(BUILD)/wrb_top/logs/gds) $(KLAYOUT_PYTHON) flow/common/gds.py --tech $(KIT)/KLayout/asap7.lyt \
@@ -148,8 +161,8 @@ $(BUILD)/wrb_top/final.gds: $(BUILD)/wrb_top/final_gds.key | $(BUILD)/wrb_top/fi
 	  --block $(BUILD)/wrb_part/final.gds --empty fakeregfile_64x64 \
 	  $(BUILD)/wrb_top/final.def $@ > $(BUILD)/wrb_top/logs/gds.log 2>&1 || { tail -20 $(BUILD)/wrb_top/logs/gds.log; exit 1; }
 
-$(BUILD)/wrb_top/final.png: $(BUILD)/wrb_top/final.gds
-	$(KLAYOUT_PYTHON) flow/common/picture.py --layers $(KIT)/KLayout/asap7.lyp --width 1200 $< $@
+$(eval $(call picture_rules,wrb_part,PART_PICTURE_OPTIONS))
+$(eval $(call picture_rules,wrb_top,TOP_PICTURE_OPTIONS))
 
 wrb_top-gds: $(BUILD)/wrb_top/final.gds $(BUILD)/wrb_top/final.png
 .PHONY: wrb_top-gds
@@ -290,3 +303,4 @@ $(eval $(call xcheck_rules,wrb_top,xcheck_tb,$(XCHECK_TOP)))
 xcheck: xcheck-rtl xcheck-wrb_part xcheck-wrb_top
 
 include scripts/figures.mk
+include scripts/handoff.mk
