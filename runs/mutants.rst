@@ -41,3 +41,27 @@ took effect at the edge that would have raised ``reg_ack``, ``reg_rdata`` was lo
 low (run ``reg_reset``, 578.876 ns). The load in ``wrb_regport`` is now qualified by the port's
 synchronized reset, and the check is strict at every edge. All 12 runs pass in the simulator after the
 change.
+
+Partition control survivors on the frozen RTL
+---------------------------------------------
+
+``signoff run signoff/wrb_part.toml --only lock,design,bench,mutants -j 3 --out build/signoff/mut_check``
+on the testbench with the run ``queue_reset`` (working tree before commit of that run; the design is the
+frozen RTL of commit 60d3ecf) passed the bench with 15 of 15 items and the mutant check, with the same
+three control survivors as before:
+
+- 93: ``rst_n`` stuck at 1 in ``~rst_n``, in the enable of ``u_position_0.g_entry[2].u_gate_hi``
+  (``rtl/wrb_position.sv`` line 158)
+- 99: ``rst_n`` stuck at 1 in ``~rst_n``, in the enable of ``u_position_3.g_entry[0].u_gate_lo``
+  (line 151)
+- 104: ``~rst_n`` stuck at 0, in the enable of ``u_position_2.g_entry[1].u_gate_hi`` (line 158)
+
+The run ``queue_reset`` resets the core while every staging queue holds its full depth, at each edge
+from the one that registers the lanes to the one after the queues drain, reads a dropped warp in the
+first cycle after reset and refills the same slots. It passes on the design and did not kill the three
+mutants. Each of them removes the reset term from the clock enable of a staging entry's data or slot
+registers, so the entry is no longer loaded during a core reset and keeps its old contents (or X after
+power-up). Every read of an entry is selected by the queue's occupancy, which the reset clears, and an
+entry is written at the edge that raises the occupancy over it, so the old contents can never be
+selected. No port and no register read observes the state that these mutants change; they change only
+the entries' contents while they are unused, and so only power.

@@ -11,7 +11,7 @@ gds = "build/wrb_part/final.gds"
 [[extra_bench]]
 top = "wrb_part_tb"
 files = ["tb/wrb_part_tb.sv"]
-plusargs = ["+test=traffic +seed=1", "+test=reset +seed=2"]
+plusargs = ["+test=traffic +seed=1", "+test=reset +seed=2", "+test=queue_reset +seed=3"]
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -580,6 +580,64 @@ module wrb_part_tb;
     drain(200);
   endtask
 
+  // core resets while every staging queue holds STAGE_DEPTH lanes, from the edge that registers the
+  // lanes to the edge after the queues have drained, each followed by a read in its first cycle
+  task automatic test_queue_reset();
+    int first;
+
+    start_up();
+    lane_percent = 100;
+    first = 0;
+
+    for (int length = 1; length <= 3; length += 2) begin
+      for (int offset = -1; offset < STAGE_DEPTH; offset++) begin
+        for (int k = 0; k < STAGE_DEPTH; k++) begin
+          drive_idle();
+          send_notify((first + k) % SLOTS, '1);
+          tick();
+        end
+
+        // every lane in one cycle, so each position takes STAGE_DEPTH of them
+        drive_traffic(1'b0, 1'b1, 1'b0, 1'b0);
+        if (candidates_left())
+          error("lanes of the full warps left unsent");
+        if (offset >= 0) begin
+          tick();
+          repeat (offset) begin
+            drive_idle();
+            tick();
+          end
+          drive_idle();
+        end
+        core_reset(length);
+
+        // the dropped warps read as empty
+        drive_idle();
+        rd_valid = 1'b1;
+        rd_slot  = SLOT_BITS'(first);
+        tick();
+
+        // the same slots again, with new payloads in every entry
+        for (int k = 0; k < STAGE_DEPTH; k++) begin
+          drive_idle();
+          send_notify((first + k) % SLOTS, k == 0 ? random_mask(1'b0) : '1);
+          tick();
+        end
+        traffic_cycle(1'b0, 1'b1, 1'b0, 1'b0);
+        drain(40);
+
+        first = (first + STAGE_DEPTH) % SLOTS;
+      end
+    end
+
+    if (deepest_queue != STAGE_DEPTH)
+      error($sformatf("deepest queue %0d, expected %0d", deepest_queue, STAGE_DEPTH));
+
+    lane_percent = 80;
+    run_traffic(200, 1'b1);
+    drain(200);
+  endtask
+
   function automatic bit candidates_left();
     for (int s = 0; s < SLOTS; s++)
       if (busy[s] && to_send[s] != '0)
@@ -644,8 +702,9 @@ module wrb_part_tb;
     top_clear();
 
     case (test_name)
-      "traffic": test_traffic();
-      "reset":   test_reset();
+      "traffic":     test_traffic();
+      "reset":       test_reset();
+      "queue_reset": test_queue_reset();
       default:   error($sformatf("unknown test %s", test_name));
     endcase
 
