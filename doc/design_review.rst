@@ -118,7 +118,10 @@ Second review
      - The top configuration counts each ``wrb_part`` instance at the power of the partition's own
        sign-off run, which includes its eight macros at 1.2 mW each. This is the sign-off command's
        default for a hardened block.
-     - the top's static IR drop check, still open because it has not run yet
+     - the top's static IR drop check, run on the layout of 909bea8 with each partition at 67.5 mW: it
+       failed at 6.35% (VDD) and 7.39% (VSS), so the case was real. With the partition supply pins as
+       squares under each stub, the project's quick analysis reads 1.27% and 1.39% (``runs/top-ir.rst``);
+       the sign-off check is still to run on that layout
    * - S2
      - After a core reset three lanes for position 0 are accepted in one cycle, and the last in rank is a
        stray for unarmed slot 5. A notify for slot 5 in the next cycle clears the count before the stray

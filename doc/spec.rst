@@ -426,7 +426,7 @@ so every gated flop shifts, and their enable is ORed with the domain's reset.
 Floorplan
 ---------
 
-The die is first estimated at 735 by 245 um. Two rows of four partitions stand on either side of a spine
+Two rows of four partitions stand on either side of a spine
 that carries the top's logic across the full width. Column c, counted from the west, holds partition 2c
 in the south row in orientation R0 and partition 2c+1 in the north row in orientation MX. Every partition
 therefore faces the spine with the same edge, and column c carries original lanes 8c to 8c+7.
@@ -450,18 +450,22 @@ boundary (R4).
 Die and partitions
 ~~~~~~~~~~~~~~~~~~
 
-Two rows of 64 um and the 100 um spine take 228 um of the 245 um height, which leaves margins of 8.5 um
-north and south. Four partitions, three channels between columns and two side margins fill the 735 um
-width with channels and margins of 12 um when a partition is 168.75 um wide (3,125 placement sites of
-0.054 um), because 4 x 168.75 + 5 x 12 = 735. Channels and margins are plain and at most 12 um wide. The
-width is 3 x 245, so the outline is 3:1.
+The outline was frozen with the RTL at 836.244 by 278.748 um (233,102 um\ :sup:`2`), which the
+specification's limits hold as the die area. A partition is 198.612 by 68.580 um (13,621 um\ :sup:`2`).
+Its core height is 66.42 um (123 row pairs, about twice the 28 um macros), and its width is sized so that
+standard cells and macros fill 53% of the core after the clock tree, repair and hold buffers, which grew
+the standard-cell area 1.19 times from the scan netlist (runs/partition-outline.rst).
 
-A partition covers 168.75 x 64 = 10,800 um\ :sup:`2`. Its eight macros take 8 x 8.36 x 28 =
-1,873 um\ :sup:`2`. Utilization is 53%, counted as standard cells and macros over the partition's area,
-so 5,724 um\ :sup:`2` is used and the standard cells have about 3,850 um\ :sup:`2`. The 5,000 scan flops
-(estimate, ``SDFHx1`` at 0.36 um\ :sup:`2`) take about 1,800 um\ :sup:`2` of it, which leaves about
-0.09 um\ :sup:`2` for each of the other 22,000 cells. The cell area at first synthesis is recorded in
-runs/.
+Four partitions, three channels and two margins make the width, W = 4 Wp + 3 c + 2 m. The channels are
+10.476 um, the widest multiple of the common step of sites and vertical tracks within 12 um, and the
+margins are 5.184 um (three steps). The height is W / 3 = 278.748 um, so the outline is 3:1, and the spine
+takes what the two rows and margins leave, S = H - 2 Hp - 2 m = 131.2 um. Its M4 and M6 tracks at 75% use
+are about 3,588, against 2,242 partition inputs. The first estimate of 735 by 245 um, with a 100 um spine,
+did not fit partitions of this width within 12 um channels.
+
+A partition's eight macros take 8 x 8.36 x 28 = 1,873 um\ :sup:`2`. The 5,000 scan flops (estimate,
+``SDFHx1`` at 0.36 um\ :sup:`2`) take about 1,800 um\ :sup:`2`. The cell area at first synthesis and
+after routing is recorded in runs/.
 
 Pins
 ~~~~
@@ -495,7 +499,7 @@ All partition signal pins are on the spine-facing edge, on M3 and M5. The west h
 ``rd_slot``, ``rd_mask``, ``done``, ``clk``, ``rst_n``, scan) sit in the middle. That is 1,280 pins in
 each half and 261 in the middle, 2,821 in all. M3 and M5, with pitches of 36 and 48 nm, give about 49
 tracks per um. At one pin every second track (about 24 pins per um) the pins take about 116 um of the
-168.75 um edge.
+198.612 um edge.
 
 Inside the partition
 ~~~~~~~~~~~~~~~~~~~~
@@ -512,29 +516,78 @@ tracks per um. The slot table and queue control sit in the middle of the partiti
 Clock distribution
 ------------------
 
-The clock enters at the north-east corner and runs as one buffered trunk down the east margin, 122.5 um
-to the spine's centre line, and about 360 um west along the spine to the die's centre. A balanced tree
-then reaches a tap at each column centre (x = 96.4, 277.1, 457.9 and 638.6 um), 271 um from the centre
-along every branch, which is 181 um to a branch point between two columns and 90 um on to each tap. Each tap sits
-on the spine's centre line, 50 um from the clock pins of its two partitions, and drives those pins and
-the spine registers of its column. The trunk and taps are placed by script on non-default wide, spaced
-wires. The tree builder makes only the leaf trees.
+The clock pin is at the north-east corner, over the east margin. The first clock buffer stands at the
+spine's north-east corner, the nearest row to the pin, and the pin's wire down the margin takes the
+trunk's wide rule. Rows in the north margin beside the pin were tried for it, but the power grid stage
+leaves them without power, since only one net's M8 strap lies in that margin. From there the trunk descends the east margin on M7 to the spine's centre line, runs west along it on M6 to the
+die's centre, and splits into two branches of equal length to points between columns 0 and 1 and between
+columns 2 and 3, each of which feeds the taps of its two columns. Every tap sits on the spine's centre line
+at its column's centre, about 50 um from the clock pins of its two partitions, and is reached through the
+same number of buffers and the same length of wire (723 um from the east end of the spine).
+
+The trunk and taps are placed by script. Their wires are 0.16 um wide with 0.064 um spacing on M6 and M7,
+the first width of the kit's table above the minimum, and the repeaters (``BUFx16f_ASAP7_75t_SL``) stand at
+most 215 um apart. The choice comes from a measured curve (``scripts/trunk_curve.tcl``): a straight chain
+of repeaters, routed and extracted at the slow corner, took 19 ps for each 100 um at hops of 200 um on
+these wires, against 34 ps at hops of 100 um on wires of twice the minimum width. Longer hops gained less
+than 1 ps per 100 um and raised the slew above 45 ps. Inverters (``INVx13_ASAP7_75t_SL``) took 21 ps per
+100 um at hops of 100 um with a slew of 41 ps, so they gain nothing at the same slew.
+
+Each tap drives its two partition clock pins directly, one branch for its column's free top registers and
+one for its column's clock gates. A clock gate whose registers lie in more than one column is copied into
+every further column, with the same enable and test enable, and each copy clocks the registers of its own
+column from their centre. No gate's tree therefore spans more than one column. The copies change no
+register's function, and each copy's enable is timed against its own clock. The tree builder makes the
+leaf trees and the trees behind the gates.
+
+Every group of registers is then brought to the latest group's mean arrival by delay cells in front of its
+branch: the two partitions of a column, counted at the partition's own mean insertion delay behind their
+clock pins, the free top registers of each column, and the registers behind each gate. Spine flops,
+partition flops and macro clock pins therefore arrive together. The macro clock pins (``wclk``, ``rclk``)
+are balanced with the partition's flops. Their load comes from the typical-only model, so their insertion
+figures are estimates.
 
 At the slow corner the insertion delay to every flop and macro clock pin is at most 590 ps, and the skew
-across partitions, top and macros is at most 100 ps. The budget allows 300 ps from the clock pin to the
-partition clock pins, taps included, and 150 ps inside a partition, which leaves 140 ps. Every tap is
-balanced to the same trunk delay. The top's leaf trees are balanced to the partition's own insertion
-delay, so that spine flops, partition flops and macro clock pins arrive together. The macro clock pins
-(``wclk``, ``rclk``) are balanced with the partition's flops. Their load comes from the typical-only
-model, so their insertion figures are estimates. Flat timing reports the insertion delay at every
-partition instance and macro clock pin, and the results are recorded in runs/.
+across partitions, top and macros is at most 100 ps. Flat timing reports the insertion delay at every
+partition instance and macro clock pin. The budget is measured flat at SS, and the measured figures with
+their run are recorded in runs/clock-insertion.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - part of the clock path, SS
+     - budget
+   * - clock pin to the first buffer's output
+     - 40 ps
+   * - trunk, per 100 um (723 um from the spine's east end to a tap)
+     - 25 ps
+   * - clock pin to the tap outputs, descent and taps included
+     - 300 ps
+   * - tap output to the partition clock pins
+     - 20 ps
+   * - inside the partition, clock pin to its mean flop
+     - 180 ps
+   * - tap output to the top's registers, gate trees included
+     - 200 ps
+   * - latest flop or macro clock pin
+     - 560 ps
 
 Power
 -----
 
 The top carries a VDD and VSS mesh on M8 and M9, fed at supply points on a 40 um grid, with M7 stubs onto
-each partition's M6 power pins and onto the spine's grid. Partitions have M1 rails and M2 to M6 straps.
-The macros' supply pins are M4 stripes across each macro, which the partition's M5 straps cross.
+each partition's M6 straps and onto the spine's grid. Each net has a 2.0 um M8 strap every 10 um and a
+2.0 um M9 strap every 20 um, and the supply points are the crossings of a net's M9 and M8 straps that lie on
+the 40 um grid. Partitions have M1 rails and M2 to M6 straps. The macros' supply pins are M4 stripes across
+each macro, which the partition's M5 straps cross.
+
+A partition's supply pins are squares of 0.544 um on its M6 straps, every 10 um along each strap (VDD at
+7.5 um and VSS at 2.5 um from the partition's west edge), exactly where the top's M7 stubs cross the straps.
+The top's stubs are placed on the same pitch and offsets in both orientations, and the top's power stage
+checks that every pin lies under a stub of its own net. A pin that spanned the whole strap would let an
+analysis draw the strap's whole current at its middle, in one column of the die, while the current in
+fact leaves the strap at each stub it crosses.
 
 The drops of the two levels add, so the static IR drop limit is shared out between them. At the typical
 corner (0.70 V) the partition holds 1.0% (7 mV), analysed with ideal supply at its power pins, and the top
@@ -543,17 +596,20 @@ at 1.2 mW (estimate), 9.6 mW per partition and 76.8 mW for the block, about 110 
 standard cell draws current.
 
 The top's analysis must carry the partitions' own power as a load at their power pins, or the mesh sees
-only the spine's cells (about 17,000) and passes easily while the real drop across both levels exceeds
-3%. The top configuration therefore counts each ``wrb_part`` instance at the power of the partition's
-own sign-off run on the workload, which includes its eight macros at 1.2 mW each (estimate). That is the
-sign-off command's default for a hardened block, and the top's limits give no other figure for it. This
-check has not run yet. Its result is recorded in runs/.
+only the spine's cells and passes easily while the real drop across both levels exceeds 3%. The top
+configuration therefore counts each ``wrb_part`` instance at the power of the partition's own sign-off
+run on the workload, which includes its eight macros at 1.2 mW each (estimate). That is the sign-off
+command's default for a hardened block, and the top's limits give no other figure for it. The results
+and the division of the drop between the layers are recorded in runs/top-ir.rst.
 
 Port budgets
 ------------
 
 Port delays are relative to the mean clock arrival at the registers of the level that owns the port, and
-setup uncertainty is 30 ps. In ``shift`` every port has 4.0 ns maximum and 0 minimum at both levels.
+setup uncertainty is 30 ps. The reference is the register whose clock arrival is nearest that mean. In
+flat timing the top's ports keep the mean of the top's own registers, as in the top's sign-off, because
+the partitions' registers lie behind budgets of their own and arrive about 10 ps later than the top's. A
+mean over every flop of the block would move the top's budgets by that much. In ``shift`` every port has 4.0 ns maximum and 0 minimum at both levels.
 Ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF, and every output is driven from a flop
 through buffers only.
 

@@ -341,3 +341,43 @@ in this history, and ``runs/top-route.rst`` says which scripts they used.
      - -
      - -
      - own-checks
+   * - partition, square supply pins, whole sign-off
+     - 88fc5c9 (tree)
+     - sign-off
+     - +19.7
+     - 0
+     - +5.1
+     - -
+     - pass
+     - 4,933
+     - partition-signoff
+   * - top, gate copies per column and in clusters of 130 (dropped)
+     - working tree
+     - ECO stopped (RCX-0577)
+     - -96.9 (groute)
+     - -42.0
+     - +20.0
+     - 1,277
+     - 85
+     - 18,133
+     - clock-insertion
+   * - top, gate copies per column, new trunk
+     - 6cb608e
+     - GDS
+     - -36.0
+     - -1.88
+     - -13.0
+     - -
+     - 0
+     - 18,978
+     - clock-insertion
+   * - top quick IR on the 6cb608e layout
+     - 6cb608e
+     - own analysis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-ir

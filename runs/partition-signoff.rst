@@ -139,3 +139,19 @@ The partition's own testbench catches the mask slice survivors, and the restored
 egress ones. The three survivors left are the reset terms of the staging entries' clock gates
 (``wrb_position.sv`` lines 151 and 158), whose registers are always written before they are read. By the
 top's bench alone, which is what a release counts, control stands at 60%.
+
+Square supply pins
+------------------
+
+``signoff run signoff/wrb_part.toml -j 6 --record`` on the partition built by ``make THREADS=8 wrb_part``
+from the working tree of commit 88fc5c9 (square M6 supply pins, testbench with ``queue_reset``):
+
+::
+
+   PASS  slack        36 of 36 items passed, 143 s
+   PASS  corners      11 of 11 items passed, 143 s
+   SIGNOFF PASS wrb_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... cell_area_um2=4933.5 ... power_mw=67.453 period_ns=0.909 setup_slack_ns=0.019677 hold_slack_ns=0.00512
+
+Flow figures of that partition: hold buffers 5.53% of standard-cell area, SLVT 4.64%, utilization
+52.2%, skew 14.0 ps, mean insertion 172.3 ps at SS (within the specification's 180 ps share).

@@ -1,17 +1,17 @@
 name,figure,value
 wrb_part,bench_transfers_per_cycle,0.9845
-wrb_part,cell_area_um2,4985.97
+wrb_part,cell_area_um2,4933.46
 wrb_part,core_area_um2,13048.3
 wrb_part,die_area_um2,13620.8
 wrb_part,excepted_endpoints,0
 wrb_part,exceptions,2
-wrb_part,hold_slack_ns,0.008331
+wrb_part,hold_slack_ns,0.00512
 wrb_part,period_ns,0.909
-wrb_part,power_mw,67.5452
-wrb_part,setup_slack_ns,0.005585
+wrb_part,power_mw,67.4533
+wrb_part,setup_slack_ns,0.019677
 wrb_part,synth_cells,25807
 wrb_part,timed_endpoints,22324
-wrb_part,wire_length_um,332773
+wrb_part,wire_length_um,330048
 wrb_top,bench_transfers_per_cycle,0.9845
 wrb_top,cell_area_um2,17723.7
 wrb_top,core_area_um2,104804
