@@ -36,6 +36,7 @@ FLAT_PART_SPEF ?= $(BUILD)/signoff/wrb_part/parasitics/{corner}.spef
 FLAT_SDC ?= constraints/wrb_top_{mode}.sdc
 FLAT_LIBERTY_DIR ?= $(BUILD)/synth_lib
 FLAT_OUT ?= $(FIGURES_OUT)/flat
+FLAT_TOP_DEF ?= $(BUILD)/wrb_top/final.def
 
 # The router times the flat design in under a minute a session. The open timer runs the same script
 # (FLAT_TIMER = sta -no_splash -threads 1 -exit, FLAT_LEF empty), but had not finished one session after ten minutes.
@@ -45,7 +46,8 @@ FLAT_LEF ?= $(FIGURES_LEF)
 flat_timing: | $(LIBERTY)
 	python3 -B scripts/flat_timing.py --top-netlist $(FLAT_TOP_NETLIST) --part-netlist $(FLAT_PART_NETLIST) \
 	  --top-spef '$(FLAT_TOP_SPEF)' --part-spef '$(FLAT_PART_SPEF)' --sdc '$(FLAT_SDC)' \
-	  --liberty-dir $(FLAT_LIBERTY_DIR) --timer '$(FLAT_TIMER)' $(addprefix --lef ,$(FLAT_LEF)) --out $(FLAT_OUT)
+	  --liberty-dir $(FLAT_LIBERTY_DIR) --timer '$(FLAT_TIMER)' $(addprefix --lef ,$(FLAT_LEF)) --top-def $(FLAT_TOP_DEF) \
+	  --out $(FLAT_OUT)
 
 # bad cases: each must miss (exit 1), and the target fails if one passes or cannot run
 .PHONY: figures-bad flat_timing-bad

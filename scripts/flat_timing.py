@@ -87,6 +87,8 @@ class Session:
         self.part_clocks = {}  # instance -> [(pin, early, late)]
         self.ports = []  # (instance, port, direction, loads, slack)
         self.references = {}  # clock -> (registers, untimed, mean, pin, arrival)
+        self.clock_nodes = {}  # top clock buffer -> (early, late) at its output
+        self.clock_drivers = {}  # top clock buffer -> the cell that drives it
         self.read(path)
 
     def read(self, path):
@@ -118,6 +120,9 @@ class Session:
                     elif kind == "reference":
                         self.references[words[1]] = (int(words[2]), int(words[3]), float(words[4]), words[5],
                                                      float(words[6]))
+                    elif kind == "clocknode":
+                        self.clock_nodes[words[1]] = (number(words[2]), number(words[3]))
+                        self.clock_drivers[words[1]] = words[4]
                     elif kind == "end":
                         ended = True
                 except (IndexError, ValueError):
@@ -244,11 +249,88 @@ def judge(sessions):
     return findings, sections
 
 
+def placements(path):
+    """Locations in um of the top's clock buffers, from the COMPONENTS section of a DEF."""
+    units, places = None, {}
+    component = re.compile(r"^\s*-\s+(clock_\S+)\s+\S+.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with open(path) as handle:
+        for line in handle:
+            if units is None:
+                match = re.match(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+                if match:
+                    units = int(match.group(1))
+                continue
+            match = component.match(line)
+            if match:
+                places[match.group(1)] = (int(match.group(2)) / units, int(match.group(3)) / units)
+    if units is None or not places:
+        raise Unreadable(f"{path} has no units or no clock buffers")
+    return places
+
+
+def clock_budget(session, places):
+    """Rows (part of the clock path, figure) of the clock budget, measured on the session's arrivals."""
+    nodes = {name: middle(*arrival) for name, arrival in session.clock_nodes.items() if None not in arrival}
+    taps = {int(name[len("clock_tap"):]): nodes[name] for name in nodes if re.fullmatch(r"clock_tap\d+", name)}
+    needed = ["clock_entry", "clock_trunk0"]
+    if any(name not in nodes for name in needed) or not taps:
+        raise Unreadable(f"{session.corner} {session.mode}: no arrival at the clock entry, trunk or taps")
+    for name in nodes:
+        if name not in places and not name.startswith("clock_delay"):
+            raise Unreadable(f"clock buffer {name} is not in the DEF")
+
+    def distance(first, second):
+        (x1, y1), (x2, y2) = places[first], places[second]
+        return abs(x1 - x2) + abs(y1 - y2)
+
+    # trunk from the buffer at the spine's east end to the buffer that drives each tap
+    rates = []
+    for tap in taps:
+        chain = [session.clock_drivers.get(f"clock_tap{tap}", "none")]
+        while chain[-1] != "clock_trunk0":
+            if chain[-1] not in nodes or len(chain) > 50:
+                raise Unreadable(f"clock_tap{tap}: no chain of clock buffers back to clock_trunk0")
+            chain.append(session.clock_drivers.get(chain[-1], "none"))
+        length = sum(distance(a, b) for a, b in zip(chain, chain[1:]))
+        if length <= 0:
+            raise Unreadable(f"clock_tap{tap}: trunk of no length")
+        rates.append(100.0 * (nodes[chain[0]] - nodes[chain[-1]]) / length)
+
+    part_pins = {instance: figures_of(pins)[1] for instance, pins in session.part_clocks.items()}
+    tap_to_pin = []
+    inside = []
+    for instance, pin in part_pins.items():
+        index = int(re.search(r"(\d+)$", instance).group(1))
+        if index // 2 not in taps or pin is None:
+            raise Unreadable(f"{instance}: no tap or clock pin arrival")
+        tap_to_pin.append(pin - taps[index // 2])
+        flops = figures_of(session.flops[CORE_CLOCK].get(instance, []))[1]
+        if flops is None:
+            raise Unreadable(f"{instance}: no flop arrival")
+        inside.append(flops - pin)
+    top = figures_of(session.flops[CORE_CLOCK].get("top", []))
+    if top[1] is None:
+        raise Unreadable("no arrival at the top's registers")
+    core = [p for pins in session.flops[CORE_CLOCK].values() for p in pins]
+    core += [p for pins in session.macros.values() for p in pins]
+    latest = max(middle(e, l) for _, e, l in core if e is not None and l is not None)
+    return [
+        ("clock pin to the first buffer's output", f"{nodes['clock_entry']:.1f}"),
+        ("trunk, per 100 um (east end to the buffers before the taps)", f"{min(rates):.1f} to {max(rates):.1f}"),
+        ("clock pin to the tap outputs", f"{min(taps.values()):.1f} to {max(taps.values()):.1f}"),
+        ("tap output to the partition clock pins", f"{min(tap_to_pin):.1f} to {max(tap_to_pin):.1f}"),
+        ("inside the partition, clock pin to its mean flop", f"{min(inside):.1f} to {max(inside):.1f}"),
+        ("tap output to the top's registers, mean and latest",
+         f"{top[1] - statistics.fmean(taps.values()):.1f}, {top[2] - min(taps.values()):.1f}"),
+        ("latest flop or macro clock pin", f"{latest:.1f}"),
+    ]
+
+
 def bus_name(port):
     return re.sub(r"\[\d+\]$", "", port)
 
 
-def write_report(path, sessions, findings, sections):
+def write_report(path, sessions, findings, sections, budget):
     lines = ["Flat timing", "", f"Partition instances: {' '.join(sessions[0].instances)}.",
              "Clock arrival is midway between the early and the late arrival of the rising edge, in ps. "
              "The late column is the latest late arrival, and inside is the mean arrival less the arrival at the "
@@ -287,6 +369,11 @@ def write_report(path, sessions, findings, sections):
         if untimed_ports:
             lines += ["", f"Ports without a timed path: {len(untimed_ports)}, such as {', '.join(untimed_ports[:6])}."]
         lines.append("")
+    if budget:
+        title = f"Clock budget, {TARGET_CORNER} func"
+        lines += [title, "=" * len(title), "", f"{'part of the clock path':<52} {'ps':>14}"]
+        lines += [f"{part:<52} {figure:>14}" for part, figure in budget]
+        lines.append("")
     lines += ["Findings", "========", ""]
     lines += [f"{'PASS' if ok else 'MISS'} {key}: {text}" for ok, key, text in findings]
     with open(path, "w") as handle:
@@ -324,6 +411,7 @@ def main():
     parser.add_argument("--timer", default="sta -no_splash -threads 1 -exit",
                         help="command that runs the Tcl script, the open timer or the router")
     parser.add_argument("--lef", action="append", default=[], help="physical views, which the router needs to link")
+    parser.add_argument("--top-def", help="the top's DEF, for the clock budget's trunk lengths")
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=1, help="sessions side by side")
     parser.add_argument("--reuse", action="store_true", help="read the sessions' raw files again without running them")
@@ -352,12 +440,16 @@ def main():
     try:
         sessions = [Session(corner, mode, os.path.join(args.out, f"{corner}_{mode}.raw")) for corner, mode in SESSIONS]
         findings, sections = judge(sessions)
+        budget = None
+        if args.top_def:
+            target = next(s for s in sessions if s.corner == TARGET_CORNER and s.mode == "func")
+            budget = clock_budget(target, placements(args.top_def))
     except (OSError, Unreadable) as error:
         print(f"ERROR {error}")
         return 2
 
     report = os.path.join(args.out, "flat_timing.rpt")
-    write_report(report, sessions, findings, sections)
+    write_report(report, sessions, findings, sections, budget)
     summary = summarize(findings)
     with open(os.path.join(args.out, "summary.txt"), "w") as handle:
         handle.write("\n".join(summary) + "\n")

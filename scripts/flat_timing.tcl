@@ -190,6 +190,16 @@ foreach cell $macro_instances {
   }
 }
 
+# clock distribution of the top: entry, trunk, branches, taps and the branch buffers
+foreach cell [get_cells -quiet clock_*] {
+  set pin [get_pins -quiet [get_full_name $cell]/Y]
+  set input [get_pins -quiet [get_full_name $cell]/A]
+  if {[llength $pin] != 1 || [llength $input] != 1} continue
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+  set driver_name [expr {[llength $driver] == 1 ? [get_full_name [$driver instance]] : "none"}]
+  puts $out "clocknode [get_full_name $cell] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] $driver_name"
+}
+
 # Partition ports are hierarchical pins without a timing vertex. The clock pin is timed at the leaf pins that its net
 # reaches inside the partition. A data input takes the worst hold slack of those leaf pins, and an output the worst
 # of the leaf pins that it reaches in the top, since every path through them crosses the port.
