@@ -26,7 +26,8 @@ set trunk_layers M6-M7
 set top_clock_wire_layers {M5 M6}
 set trunk_ndr_width {M6:M7 0.16}
 set trunk_ndr_spacing {M6:M7 0.064}
-set top_clock_buffers $clock_buffers
+# The smallest buffers drove the gates' and leaves' first stages at 55 to 62 ps with slews up to 85 ps.
+set top_clock_buffers [lmap cell {BUFx8 BUFx12f BUFx16f BUFx24} {set cell ${cell}_ASAP7_75t_SL}]
 set top_cluster_size 32
 set top_cluster_diameter 60
 set clock_delay_buffer BUFx4_ASAP7_75t_R
@@ -158,6 +159,7 @@ puts "clock: $gate_copies clock gate copies, one for each further column or clus
 # trunk and taps by script
 # Each buffer is placed at a point of the plan and legalized with the rest. The trunk runs from the spine's east end to
 # its centre, then splits into two branches of equal length to the quarter points and from there to the column taps.
+# Each fork has a buffer for each way, since one buffer driving both ways took 80 to 106 ps a hop against 59.
 set clock_net [[$block findBTerm clk] getNet]
 set trunk_nets {}
 
@@ -188,14 +190,25 @@ foreach iterm [$clock_net getITerms] {
 puts "clock: [llength $partition_pins] partition clock pins, [llength $top_sinks] top sinks"
 
 # a run of trunk buffers from one point of the spine's middle line to another, the last one at the end point
-proc add_trunk_run {name from to input_net} {
+proc add_trunk_run {name from to input_net {last ""}} {
   set steps [expr {max(1, int(ceil(abs(double($to - $from)) / ($::trunk_step * $::dbu))))}]
   set net $input_net
   for {set i 1} {$i <= $steps} {incr i} {
     set x [expr {$from + ($to - $from) * $i / $steps}]
-    set net [add_clock_buffer $name$i $::trunk_buffer $x $::spine_middle $net]
+    set buffer_name [expr {$i == $steps && $last ne "" ? $last : "$name$i"}]
+    set net [add_clock_buffer $buffer_name $::trunk_buffer $x $::spine_middle $net]
   }
   return $net
+}
+
+# the net that feeds the last buffer of a run, for a fork with a buffer for each way
+proc add_trunk_feed {name from to input_net} {
+  set steps [expr {max(1, int(ceil(abs(double($to - $from)) / ($::trunk_step * $::dbu))))}]
+  if {$steps == 1} {
+    return $input_net
+  }
+  set end [expr {$from + ($to - $from) * ($steps - 1) / $steps}]
+  return [add_trunk_run $name $from $end $input_net]
 }
 
 set east [expr {[lindex [dict get $columns 3] 1] - 4 * $dbu}]
@@ -207,15 +220,19 @@ set quarter(right) [expr {([lindex [dict get $columns 2] 0] + [lindex [dict get 
 # wire down the east margin takes the trunk's wide rule.
 set net [add_clock_buffer clock_entry $entry_buffer $east [expr {$spine_top - 2 * $dbu}] $clock_net]
 set net [add_clock_buffer clock_trunk0 $trunk_buffer $east $spine_middle $net]
-set centre_net [add_trunk_run clock_trunk $east $centre $net]
+set centre_feed [add_trunk_feed clock_trunk $east $centre $net]
 foreach side {left right} {
-  set quarter_net($side) [add_trunk_run clock_${side}_branch $centre $quarter($side) $centre_net]
+  set centre_net($side) [add_clock_buffer clock_${side}_centre $trunk_buffer $centre $spine_middle $centre_feed]
+  set quarter_feed($side) [add_trunk_feed clock_${side}_branch $centre $quarter($side) $centre_net($side)]
 }
 dict for {column span} $columns {
   lassign $span left right
   set side [expr {$column < 2 ? "left" : "right"}]
   set branch_x($column) [expr {($left + $right) / 2}]
-  set tap_net($column) [add_clock_buffer clock_tap$column $tap_buffer $branch_x($column) $spine_middle $quarter_net($side)]
+  set quarter_net($column) [add_clock_buffer clock_quarter$column $trunk_buffer $quarter($side) $spine_middle \
+    $quarter_feed($side)]
+  set tap_net($column) [add_clock_buffer clock_tap$column $tap_buffer $branch_x($column) $spine_middle \
+    $quarter_net($column)]
 }
 
 # Partition clock pins hang on their column's tap. The clock gates of a column and the other top registers get a
@@ -292,34 +309,6 @@ proc mean_arrival {pins} {
     set total [expr {$total + ($early + $late) / 2}]
   }
   return [expr {$total / [llength $pins]}]
-}
-
-# register clock pins below a net, through the tree's buffers and the clock gates
-proc registers_below {net} {
-  set pins {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|ICG)} $master]} {
-        if {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} {
-          continue
-        }
-        set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
-        if {[$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      } elseif {[$iterm isClocked]} {
-        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-      }
-    }
-  }
-  return $pins
 }
 
 # Every group of registers is brought up to the latest group's mean arrival: the partitions' registers of a column,

@@ -41,11 +41,170 @@ if {[dict size $nets]} {
   detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 }
 
-extract_parasitics -ext_model_file $rcx_rules
+extract_for_timing $rcx_rules $build_dir/eco.spef
 read_top_constraints
+
+# delay cells out and in, then the changed clock nets routed and extracted again
+proc apply_clock_edits {tag removed added groups} {
+  global block fill_cells reports rcx_rules build_dir
+  remove_fillers
+  global_route -start_incremental
+  set touched {}
+  foreach cell $removed {
+    lappend touched [[remove_delay_cell $cell] getName]
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  dict for {name cells} $added {
+    lassign [dict get $groups $name] registers offset load_pins place
+    lassign $place x y
+    set index 0
+    foreach cell $cells {
+      lappend touched [get_full_name [get_nets -of_objects [lindex $load_pins 0]]]
+      while {[$block findInst clock_delay_eco${tag}_${name}_$index] ne "NULL"} {
+        incr index
+      }
+      insert_buffer -buffer_cell $cell -load_pins $load_pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clock_delay_eco${tag}_${name}_$index -net_name clock_delay_eco${tag}_${name}_$index
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  filler_placement $fill_cells
+  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  extract_for_timing $rcx_rules $build_dir/eco.spef
+  read_top_constraints
+}
+
+# clock groups balanced again on extracted wires
+# The tree stage balances the groups on placement estimates, which put the gated trees 30 to 40 ps further from
+# their routed arrival than the partitions and the free registers. Delay cells come out of groups that arrive late
+# and go in front of early ones, toward the latest arrival that taking cells out cannot lower. Each round is routed
+# and extracted again, because the groups share the trees above them.
+set trim_tolerance 6
+set coarse_cell BUFx4_ASAP7_75t_R
+set fine_cell BUFx2_ASAP7_75t_SL
+set partition_cell BUFx12f_ASAP7_75t_SL
+set step($coarse_cell) 33.0
+set step($fine_cell) 17.0
+set step($partition_cell) 15.0
+for {set round 0} {$round < 3} {incr round} {
+  set groups [clock_groups]
+  set plans {}
+  set observed {}
+  set natural_latest 0
+  dict for {name group} $groups {
+    lassign $group registers offset load_pins place
+    set arrival [expr {[mean_arrival_at ss_func $registers] + $offset}]
+    # The cell nearest the pins carries their load, which stays when it comes out, so each cell counts at the delay
+    # of the cells behind it.
+    set cells [delay_chain $load_pins]
+    set delays {}
+    foreach cell $cells {
+      lappend delays [expr {[midway_arrival ss_func [get_pins $cell/Y]] - [midway_arrival ss_func [get_pins $cell/A]]}]
+    }
+    set inner [lrange $delays 1 end]
+    if {[llength $inner]} {
+      set saving [expr {[tcl::mathop::+ {*}$inner] / [llength $inner]}]
+      dict lappend observed [get_property [get_cells [lindex $cells 1]] ref_name] $saving
+    } else {
+      set saving [expr {0.6 * [tcl::mathop::+ 0 {*}$delays]}]
+    }
+    set chain [lmap cell $cells {list $cell $saving}]
+    set removable [tcl::mathop::+ 0 {*}[lmap entry $chain {lindex $entry 1}]]
+    dict set plans $name [list $arrival $chain]
+    set natural_latest [expr {max($natural_latest, $arrival - $removable)}]
+  }
+  set target $natural_latest
+  dict for {master delays} $observed {
+    if {[info exists step($master)]} {
+      set step($master) [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+    }
+  }
+  set removed {}
+  set added {}
+  dict for {name plan} $plans {
+    lassign $plan arrival chain
+    set taken 0
+    foreach entry $chain {
+      lassign $entry cell delay
+      if {abs($arrival - $delay - $target) >= abs($arrival - $target)} break
+      lappend removed $cell
+      incr taken
+      set arrival [expr {$arrival - $delay}]
+    }
+    # the partitions' pins lie 50 um from their tap, so they take the stronger cell of the tree stage
+    set gap [expr {$target - $arrival}]
+    set cells {}
+    set coarse [expr {[string match partitions* $name] ? $partition_cell : $coarse_cell}]
+    set fine [expr {[string match partitions* $name] ? $partition_cell : $fine_cell}]
+    while {$gap > $step($coarse) - $trim_tolerance} {
+      lappend cells $coarse
+      set gap [expr {$gap - $step($coarse)}]
+    }
+    while {$gap > $step($fine) / 2.0 + 1.0} {
+      lappend cells $fine
+      set gap [expr {$gap - $step($fine)}]
+    }
+    if {[llength $cells]} {
+      dict set added $name $cells
+    }
+    puts [format "eco: clock group %-50s at %.1f ps against %.1f ps, %d of %d cells out, %d in" $name \
+      [lindex $plan 0] $target $taken [llength $chain] [llength $cells]]
+  }
+  puts [format "eco: clock round %d, target %.1f ps, %d delay cells out, %d groups get cells" $round $target \
+    [llength $removed] [dict size $added]]
+  if {![llength $removed] && ![dict size $added]} break
+
+  apply_clock_edits $round $removed $added $groups
+}
+report_top_clock_sinks ss_func $reports/eco_clock.txt
+
 report_scenes
 unset_dont_use [get_lib_cells $hold_cells]
 repair_extracted_timing 3 10 2 $rcx_rules M2 M7
+
+# partition clocks moved toward the side with setup to spare
+# The broadcast from the lane registers into the partitions is the longest path of the top, and it is longest into
+# the outer columns, while the partitions' outputs into the spine keep slack. A column whose partitions are short of
+# setup on their inputs, and would still be less short on their outputs with their clock one buffer later, gets that
+# buffer, and the repair runs again.
+extract_for_timing $rcx_rules $build_dir/eco.spef
+read_top_constraints
+set groups [clock_groups]
+set added {}
+dict for {name group} $groups {
+  if {![regexp {^partitions(\d+)$} $name -> column]} continue
+  set cells [get_cells "u_part[expr {2 * $column}] u_part[expr {2 * $column + 1}]"]
+  set into [get_property [lindex [find_timing_paths -scenes ss_func -path_delay max -to $cells] 0] slack]
+  set out_of [get_property [lindex [find_timing_paths -scenes ss_func -path_delay max -from $cells] 0] slack]
+  set later [expr {min($into + $step($partition_cell), $out_of - $step($partition_cell))}]
+  puts [format "eco: column %d partitions, setup %.1f ps into them and %.1f ps out of them" $column $into $out_of]
+  if {$into < 0 && $later > min($into, $out_of)} {
+    dict set added $name [list $partition_cell]
+  }
+}
+if {[dict size $added]} {
+  puts "eco: partition clocks one buffer later in [dict keys $added]"
+  apply_clock_edits shift {} $added $groups
+  report_top_clock_sinks ss_func $reports/eco_clock.txt
+  repair_extracted_timing 3 10 2 $rcx_rules M2 M7
+}
 
 # useful skew at the last late registers
 # Sign-off's extraction puts the registers' mean clock arrival, and with it the port budgets, about 8 ps later than
@@ -56,7 +215,7 @@ set skew_cell BUFx2_ASAP7_75t_SL
 set late_slack 15
 set input_hold_spare 20
 set output_setup_spare 60
-extract_parasitics -ext_model_file $rcx_rules
+extract_for_timing $rcx_rules $build_dir/eco.spef
 set skewed {}
 foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $late_slack] {
   set data [$end pin]
@@ -110,7 +269,7 @@ if {[dict size $skewed]} {
   global_route -end_incremental
   filler_placement $fill_cells
   detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-  extract_parasitics -ext_model_file $rcx_rules
+  extract_for_timing $rcx_rules $build_dir/eco.spef
   read_top_constraints
   report_scenes
 }
@@ -120,7 +279,7 @@ check_placement
 # super low threshold cells back to low threshold where the paths through them keep their slack
 # The repairs above reach for super low threshold cells first, and the top holds at most a quarter of them. The
 # flavours share their layouts' outlines and pins, so the swap needs no new placement or routing.
-extract_parasitics -ext_model_file $rcx_rules
+extract_for_timing $rcx_rules $build_dir/eco.spef
 set db [ord::get_db]
 set candidates {}
 foreach inst [$block getInsts] {

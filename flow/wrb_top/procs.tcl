@@ -87,3 +87,111 @@ proc read_top_constraints {} {
   set_false_path -from [get_ports scan_en]
   set_mode func
 }
+
+# register clock pins below a net, through the tree's buffers and the clock gates
+proc registers_below {net} {
+  set pins {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|ICG)} $master]} {
+        if {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} {
+          continue
+        }
+        set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[$iterm isClocked]} {
+        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $pins
+}
+
+# Clock groups of the routed top: the two partitions of each column, counted at the partition's mean flop arrival
+# behind their clock pins, the free top registers of each column, and the registers behind each clock gate. Each
+# entry holds the registers, the offset, the pins in front of which delay cells go, and the cells' place.
+proc clock_groups {} {
+  set block [ord::get_db_block]
+  set insertion [partition_insertion]
+  set groups {}
+  for {set column 0} {[$block findInst clock_tap$column] ne "NULL"} {incr column} {
+    set tap [$block findInst clock_tap$column]
+    set pins [get_pins "u_part[expr {2 * $column}]/clk u_part[expr {2 * $column + 1}]/clk"]
+    dict set groups partitions$column [list $pins $insertion $pins [$tap getLocation]]
+    set leaf [$block findInst clock_leaf$column]
+    if {$leaf ne "NULL"} {
+      dict set groups leaf$column [list [registers_below [[$leaf findITerm Y] getNet]] 0 [get_pins clock_leaf$column/A] \
+        [$leaf getLocation]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set registers [registers_below [[$inst findITerm GCLK] getNet]]
+    if {![llength $registers]} continue
+    dict set groups gate_[regsub -all {\W+} [$inst getName] _] \
+      [list $registers 0 [get_pins "[$inst getName]/CLK"] [$inst getLocation]]
+  }
+  return $groups
+}
+
+# delay cells that drive a group's pins and nothing else, nearest the pins first
+proc delay_chain {load_pins} {
+  set block [ord::get_db_block]
+  set chain {}
+  set loads [lsort [lmap pin $load_pins {get_full_name $pin}]]
+  while {1} {
+    set net [get_nets -of_objects [lindex $load_pins 0]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set name [get_full_name [$driver instance]]
+    if {![string match clock_delay* $name]} break
+    set reached [lsort [lmap pin [get_pins -of_objects $net -filter "direction == input"] {get_full_name $pin}]]
+    if {$reached ne $loads} break
+    lappend chain $name
+    set load_pins [get_pins $name/A]
+    set loads [list [get_full_name $load_pins]]
+  }
+  return $chain
+}
+
+# A delay cell is taken out by joining its loads to its input net. The nets whose pins changed are returned, so that
+# their wires can be routed again.
+proc remove_delay_cell {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return $input
+}
+
+proc midway_arrival {scene pin} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 2 $pin}
+  if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Extraction alone leaves the timing scenes without wire parasitics, so the result goes through a SPEF file.
+proc extract_for_timing {rules file} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $file
+  read_spef $file
+}
