@@ -225,7 +225,15 @@ foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_
   }
   set name [get_full_name $inst]
   set clock_pin [get_pins -quiet $name/CLK]
-  if {$clock_pin eq "" || [string match ICG* [get_property [get_lib_cells -of_objects [get_cells $name]] name]]} {
+  if {$clock_pin eq ""} {
+    continue
+  }
+  # A clock gate whose enable misses gets its clock one buffer later too. Its registers then stay inside the
+  # groups' spread, and the repair below takes what that costs their paths.
+  if {[string match ICG* [get_property [get_lib_cells -of_objects [get_cells $name]] name]]} {
+    if {[get_property $data slack_max] < 0} {
+      dict set skewed $name $clock_pin
+    }
     continue
   }
   set output_slack 1e9
@@ -273,6 +281,12 @@ if {[dict size $skewed]} {
   read_top_constraints
   report_scenes
 }
+
+# hold and setup once more, after the skew buffers
+unset_dont_use [get_lib_cells $hold_cells]
+repair_extracted_timing 2 10 2 $rcx_rules M2 M7
+extract_for_timing $rcx_rules $build_dir/eco.spef
+read_top_constraints
 global_connect
 check_placement
 
