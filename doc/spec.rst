@@ -521,7 +521,7 @@ spine's north-east corner, the nearest row to the pin, and the pin's wire down t
 trunk's wide rule. Rows in the north margin beside the pin were tried for it, but the power grid stage
 leaves them without power, since only one net's M8 strap lies in that margin. From there the trunk descends the east margin on M7 to the spine's centre line, runs west along it on M6 to the
 die's centre, and splits into two branches of equal length to points between columns 0 and 1 and between
-columns 2 and 3, each of which feeds the taps of its two columns. Every tap sits on the spine's centre line
+columns 2 and 3, each of which feeds the taps of its two columns. Each fork has a buffer for each way. Every tap sits on the spine's centre line
 at its column's centre, about 50 um from the clock pins of its two partitions, and is reached through the
 same number of buffers and the same length of wire (723 um from the east end of the spine).
 
@@ -538,11 +538,15 @@ one for its column's clock gates. A clock gate whose registers lie in more than 
 every further column, with the same enable and test enable, and each copy clocks the registers of its own
 column from their centre. No gate's tree therefore spans more than one column. The copies change no
 register's function, and each copy's enable is timed against its own clock. The tree builder makes the
-leaf trees and the trees behind the gates.
+leaf trees and the trees behind the gates from ``BUFx8`` and larger buffers.
 
 Every group of registers is then brought to the latest group's mean arrival by delay cells in front of its
 branch: the two partitions of a column, counted at the partition's own mean insertion delay behind their
-clock pins, the free top registers of each column, and the registers behind each gate. Spine flops,
+clock pins, the free top registers of each column, and the registers behind each gate. The tree stage
+does this on placement estimates, and the ECO stage does it again on extracted wires, taking delay cells
+out of late groups and adding them to early ones, toward the latest arrival that no removal can lower.
+Where the broadcast into a column's partitions is short of setup and their outputs are not, that column's
+partitions then get their clock one buffer later. Spine flops,
 partition flops and macro clock pins therefore arrive together. The macro clock pins (``wclk``, ``rclk``)
 are balanced with the partition's flops. Their load comes from the typical-only model, so their insertion
 figures are estimates.

@@ -381,3 +381,83 @@ in this history, and ``runs/top-route.rst`` says which scripts they used.
      - -
      - -
      - top-ir
+   * - partition, rebuilt in a new build folder, whole sign-off
+     - 992f367
+     - sign-off
+     - +19.7
+     - 0
+     - +5.1
+     - -
+     - pass
+     - 4,933
+     - partition-signoff
+   * - top, trunk forks and tree buffers, trunk spacing 0.192 um (dropped)
+     - working tree
+     - ECO stopped (RCX-0577)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - clock-insertion
+   * - top, trunk forks and tree buffers
+     - working tree
+     - GDS
+     - -24.0
+     - not recorded
+     - -5.3
+     - -
+     - 0
+     - -
+     - clock-insertion
+   * - top, forks, tree buffers, ECO balancing on extracted wires
+     - working tree
+     - GDS
+     - -8.9
+     - -0.03
+     - +2.9
+     - -
+     - 0
+     - 19,444
+     - clock-insertion
+   * - top, the same with the outer partitions' clocks one buffer later
+     - 0bd2a2d
+     - GDS
+     - -5.1
+     - -0.01
+     - -1.9
+     - -
+     - 0
+     - 19,454
+     - clock-insertion
+   * - flat timing of the 0bd2a2d layout (flow parasitics at the top)
+     - 0bd2a2d
+     - own check
+     - -6.3
+     - -0.01
+     - -1.9
+     - -
+     - -
+     - -
+     - clock-insertion
+   * - top, gates with a short enable one buffer later, last repair
+     - bf9fecc
+     - GDS
+     - +1.0
+     - 0
+     - +2.5
+     - -
+     - 0
+     - 19,454
+     - clock-insertion
+   * - top sign-off, ``ir`` check alone, grid of bf9fecc
+     - 0bd2a2d (tree)
+     - sign-off (ir)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-ir

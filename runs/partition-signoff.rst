@@ -155,3 +155,12 @@ from the working tree of commit 88fc5c9 (square M6 supply pins, testbench with `
 
 Flow figures of that partition: hold buffers 5.53% of standard-cell area, SLVT 4.64%, utilization
 52.2%, skew 14.0 ps, mean insertion 172.3 ps at SS (within the specification's 180 ps share).
+
+The partition was built again from commit 992f367 in an empty build folder (``make THREADS=8
+wrb_part``, 25 minutes) and gave the same layout and flow figures. Its whole sign-off
+(``signoff run signoff/wrb_part.toml -j 6 --record``) passed again with the same figures (setup
++19.7 ps, hold +5.1 ps, power 67.45 mW):
+
+.. code-block:: text
+
+   SIGNOFF PASS wrb_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -58,9 +58,28 @@ Partition supply pins are 0.544 um squares on each M6 strap under every M7 stub 
      - 1.27% (8.90 mV)
      - 1.39% (9.73 mV)
      - ``make THREADS=6 ir_quick``, 147 supply points
+   * - layout with the ECO clock balancing (working tree between 05ee91c and 0bd2a2d, the grid of bf9fecc)
+     - 1.76% (12.3 mV)
+     - 1.80% (12.6 mV)
+     - ``signoff run signoff/wrb_top.toml --only ir -j 4 --out build/signoff/ir_top``
 
-These are the project's own quick analysis, not sign-off. The sign-off command's ``ir`` check has not
-run on the new layout, because that layout misses setup in the flow.
+The first three rows below the sign-off row are the project's own quick analysis. The sign-off command's
+``ir`` check then ran alone on the layout of the ECO balancing run, whose power grid and partition
+abstract are those of commit bf9fecc (the later ECO changes moved only clock and repair cells). Both
+drops pass the top's 2.0% share, with the worst nodes at the spine's north edge (about x = 566 um,
+y = 202 um), not in the partitions. The check failed only because the ``wrb_top:ir`` row still stood in
+``signoff/pending`` (``nothing fails under the pending row wrb_top:ir: remove the row``), so the row is
+removed:
+
+.. code-block:: text
+
+   FAIL  ir           2 of 3 items passed, 3514 s
+           fail pending/*: nothing fails under the pending row wrb_top:ir: remove the row
+   drop/VDD  pass  1.7587 % (at most 2), 12.3 mV at load_slew180348 (565.92, 202.23)
+   drop/VSS  pass  1.8004 % (at most 2), 12.6 mV at load_slew207692 (571.428, 202.5)
+
+The sign-off analysis reads about 0.4 points more than the quick one did on the 6cb608e layout. The cause
+of that difference has not been analysed, so the quick analysis is not a stand-in for the check.
 
 The partition's own drop on the new pins: the whole partition sign-off of this session passed its
 ``ir`` check (limit 1.0%), see ``runs/partition-signoff.rst``.
