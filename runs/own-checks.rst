@@ -116,3 +116,14 @@ flop and ``scan_out``; ``make xcheck`` runs the four-state bench from an unknown
      - XCHECK PASS (``done``, ``rd_mask``)
    * - top netlist with partitions, 300 cycles
      - XCHECK PASS (``ret_ready``, ``warp_valid``, ``warp_slot``, ``warp_mask``, ``reg_ack``)
+
+Layout of commit bf9fecc
+------------------------
+
+On the routed layouts of commit bf9fecc (partition unchanged since 992f367), ``make THREADS=2 figures``
+passes every figure: partition hold buffers 5.53%, SLVT 4.64%, utilization 52.16%, 14 chains of at most
+353 flops; top hold buffers 9.06%, SLVT 19.74%, channels 10.476 um, margins 5.184 um, 133 chains of at
+most 458 flops. ``make THREADS=2 scan_sim`` gives ``SCAN PASS 14 chains, 706 edges`` and ``SCAN PASS 133
+chains, 916 edges``. ``make xcheck`` did not run on this layout. Flat timing of this layout is in
+``runs/clock-insertion.rst``; it ran on the top's flow parasitics, because the top's sign-off run had not
+ended.
