@@ -124,6 +124,6 @@ On the routed layouts of commit bf9fecc (partition unchanged since 992f367), ``m
 passes every figure: partition hold buffers 5.53%, SLVT 4.64%, utilization 52.16%, 14 chains of at most
 353 flops; top hold buffers 9.06%, SLVT 19.74%, channels 10.476 um, margins 5.184 um, 133 chains of at
 most 458 flops. ``make THREADS=2 scan_sim`` gives ``SCAN PASS 14 chains, 706 edges`` and ``SCAN PASS 133
-chains, 916 edges``. ``make xcheck`` did not run on this layout. Flat timing of this layout is in
+chains, 916 edges``, and ``make THREADS=2 xcheck`` gives XCHECK PASS for the top RTL (300 cycles), the partition netlist (100 cycles) and the top netlist with partitions (300 cycles). Flat timing of this layout is in
 ``runs/clock-insertion.rst``; it ran on the top's flow parasitics, because the top's sign-off run had not
 ended.
