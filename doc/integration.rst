@@ -97,8 +97,9 @@ Clock
 -----
 
 The core clock enters at the ``clk`` pin near the north-east corner, where the core's clock spine ends. A
-buffered trunk on M6 and M7 at twice the width and spacing runs down the east margin and along the spine
-to its centre, splits into two equal branches and ends in a tap at each column's centre. Each tap drives
+buffered trunk on 0.16 um M6 and M7 wires runs down the east margin and along the spine to its centre,
+splits into two equal branches, with a buffer for each way at every fork, and ends in a tap at each
+column's centre. Each tap drives
 its column's two partition clock pins and the trees of the top's registers. The first part of
 ``clock_wrb_top.rpt`` lists every stage, cell, layer and non-default rule of the trunk and taps, and every
 clock gate with its registers.
@@ -107,15 +108,17 @@ The constraints put no source latency on ``clk``. Every port budget is taken fro
 the block's registers, so the block expects its registers, not its pin, to be aligned with the core's
 registers that talk to it. The core's tree must therefore reach the ``clk`` pin earlier than its own
 registers by the block's mean insertion delay, which chip integration takes as the latency of the block's
-clock pin. At the fifth top sign-off run that mean was 728.1 ps at SS (``runs/top-signoff.rst``), and
-the hand-off clock report gives it at SS, TT and FF for the delivered layout (``clock_wrb_top.rpt``, the
+clock pin. At the fifth top sign-off run that mean was 728.1 ps at SS (``runs/top-signoff.rst``); on the
+layout of commit bf9fecc the flow puts it at 608.4 ps at SS (``runs/clock-insertion.rst``), and the
+hand-off clock report gives it at SS, TT and FF for the delivered layout (``clock_wrb_top.rpt``, the
 ``clk flop`` rows). The spread of the block's own registers around that mean is in the same rows, and the
 flat report (``flat_timing.rpt``) gives the arrival at every partition clock pin, partition register group
 and macro clock pin.
 
-The specification's limit of 590 ps to any flop or macro clock pin is missed, because the trunk crosses
-most of the die before the first register (``signoff/pending``, ``clock_insertion``). The skew limit of
-100 ps across partitions, top and macros is met in flat timing (``runs/own-checks.rst``).
+The specification's limit of 590 ps to any flop or macro clock pin is missed (637.4 ps at SS on the layout
+of commit bf9fecc), because the trunk crosses most of the die before the first tap and the gated trees
+below the taps take about 255 ps (``signoff/pending``, ``clock_insertion``). The skew limit of 100 ps
+across partitions, top and macros is met in flat timing (53.4 ps, ``runs/clock-insertion.rst``).
 
 The constraints drive every input, ``clk`` included, from ``BUFx4_ASAP7_75t_R`` and load every output
 with 5 fF. The chip's driver of ``clk`` must give a transition at the pin no slower than that buffer gives
@@ -255,9 +258,9 @@ of points. At the 682.0 mW of the fifth top sign-off run (estimate), 0.70 V and 
 The static IR limit of 3% per rail at TT is shared between the levels, because their drops add. The
 partition holds 1.0% (7 mV), analysed with ideal supply at its M6 pins, and the top holds 2.0% (14 mV),
 from the feed points to the partition pins. The partition meets its share (0.61% on ``VDD`` and 0.58% on
-``VSS``, ``runs/partition-signoff.rst``). The top does not: 6.35% and 7.39% in the fifth top sign-off run,
-with each partition drawing its own run's power at the centres of its twelve M6 supply stripes
-(``runs/top-signoff.rst``, ``signoff/pending``).
+``VSS``, ``runs/partition-signoff.rst``). The top meets its share in the sign-off command's ``ir``
+check on the current grid: 1.76% on ``VDD`` and 1.80% on ``VSS``, with each partition drawing its own
+run's power at its square supply pins under the top's M7 stubs (``runs/top-ir.rst``).
 
 Power on the sustained workload at TT was 682.0 mW for the top with its partitions, 540 mW of it in the
 eight partitions at 67.5 mW each (fifth top sign-off run and ``runs/partition-signoff.rst``). These figures
@@ -325,8 +328,9 @@ flat report.
 What was not run or not signed off
 ----------------------------------
 
-* The top is not signed off. Its last sign-off run passed every check but the static IR drop
-  (``runs/top-signoff.rst``). The partition's run passed (``runs/partition-signoff.rst``).
+* The top is not signed off. Its last finished sign-off run (layout of 909bea8) passed every check but
+  the static IR drop (``runs/top-signoff.rst``), and the ``ir`` check alone has since passed on the
+  current grid (``runs/top-ir.rst``). The partition's run passed (``runs/partition-signoff.rst``).
 * The insertion delay limit of 590 ps is missed, and flat timing shows misses at the top's ports that the
   top's own sign-off does not (``runs/own-checks.rst``, ``signoff/pending``).
 * The register file ``fakeregfile_64x64`` has an abstract and a typical-only timing view. Both GDS hold
