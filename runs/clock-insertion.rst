@@ -221,3 +221,30 @@ SS in shift, and no hold miss at the partition ports. Insertion therefore stays 
 against 590 ps). Cutting it further needs the
 clock gates nearer their taps, with their enables placed and buffered for a clock that then arrives about
 100 ps earlier, or a clear track for the trunk.
+
+On sign-off parasitics
+----------------------
+
+``make THREADS=4 flat_timing`` on the parasitics of the top's sign-off run of commit bf9fecc (started with
+``signoff run signoff/wrb_top.toml -j 10 --record``, not ended when this was written) reads the clock
+about 30 ps later than the flow's extraction, mostly in the trunk:
+
+.. code-block:: text
+
+   clock pin to the first buffer's output                         48.0
+   trunk, per 100 um (east end to the buffers before the taps)   36.7 to 37.6
+   clock pin to the tap outputs                         343.7 to 352.3
+   tap output to the partition clock pins               103.6 to 132.2
+   inside the partition, clock pin to its mean flop     163.3 to 164.6
+   tap output to the top's registers, mean and latest     287.8, 322.8
+   latest flop or macro clock pin                                666.5
+
+   MISS flat_setup: SS func: WNS -14.0 ps, TNS -61.6 ps
+   MISS flat_hold: SS func: WNS -1.5 ps; SS shift: -4.4 ps; TT func: -2.9 ps; FF func: -9.6 ps; FF shift: -3.1 ps
+   MISS flat_insertion: SS func: 666.5 ps at the latest flop or macro clock pin, limit 590 ps
+   PASS flat_skew: SS func: 55.3 ps over 48791 clk flop and macro clock pins (611.2 to 666.5 ps)
+   PASS flat_port_hold: 0 of 2835 partition ports miss hold at every corner and mode
+
+The flow's ECO stage closes on its own extraction (+1.0 ps setup, +2.5 ps hold), which reads these
+paths 15 ps more optimistic for setup and 12 ps for hold than the sign-off parasitics, so the layout is
+not yet closed by the project's own flat check either.
