@@ -38,19 +38,29 @@ if {[info exists ::port_reference]} {
   set register_port [at_mean_arrival reg_clk]
 }
 
+# The layout's last repair reads the data ports tighter by ::port_margin (setup and hold, in ps), because the
+# reference register and the far lanes hang on different branches of the trunk, whose wide wires sign-off's
+# extraction reads at the rules' single width. Sign-off itself reads the budgets as they stand.
+set port_setup 0
+set port_hold 0
+if {[info exists ::port_margin]} {
+  set port_setup [dict get $::port_margin setup]
+  set port_hold [dict get $::port_margin hold]
+}
+
 # return bus
-set_input_delay {*}$core -max 455 [get_ports {ret_valid* ret_data* ret_lane* ret_slot*}]
-set_input_delay {*}$core -min 0 [get_ports {ret_valid* ret_data* ret_lane* ret_slot*}]
-set_output_delay {*}$core -max 410 [get_ports ret_ready*]
-set_output_delay {*}$core -min 0 [get_ports ret_ready*]
+set_input_delay {*}$core -max [expr {455 + $port_setup}] [get_ports {ret_valid* ret_data* ret_lane* ret_slot*}]
+set_input_delay {*}$core -min [expr {0 - $port_hold}] [get_ports {ret_valid* ret_data* ret_lane* ret_slot*}]
+set_output_delay {*}$core -max [expr {410 + $port_setup}] [get_ports ret_ready*]
+set_output_delay {*}$core -min [expr {0 - $port_hold}] [get_ports ret_ready*]
 
 # call notify
-set_input_delay {*}$core -max 365 [get_ports {call_valid call_slot* call_mask*}]
-set_input_delay {*}$core -min 0 [get_ports {call_valid call_slot* call_mask*}]
+set_input_delay {*}$core -max [expr {365 + $port_setup}] [get_ports {call_valid call_slot* call_mask*}]
+set_input_delay {*}$core -min [expr {0 - $port_hold}] [get_ports {call_valid call_slot* call_mask*}]
 
 # restored warp
-set_output_delay {*}$core -max 410 [get_ports {warp_valid warp_slot* warp_mask* warp_data*}]
-set_output_delay {*}$core -min 0 [get_ports {warp_valid warp_slot* warp_mask* warp_data*}]
+set_output_delay {*}$core -max [expr {410 + $port_setup}] [get_ports {warp_valid warp_slot* warp_mask* warp_data*}]
+set_output_delay {*}$core -min [expr {0 - $port_hold}] [get_ports {warp_valid warp_slot* warp_mask* warp_data*}]
 
 # register port, with its input delay taken equal to its output delay
 set_input_delay {*}$register_port -max 2000 [get_ports {reg_rst_n reg_req reg_write reg_addr* reg_wdata*}]

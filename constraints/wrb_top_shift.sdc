@@ -33,13 +33,17 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register_port [at_mean_arrival reg_clk]
 
-# return bus, call notify, restored warp
+# return bus, call notify, restored warp, read tighter in hold by the layout's last repair as in the functional mode
+set port_hold 0
+if {[info exists ::port_margin]} {
+  set port_hold [dict get $::port_margin hold]
+}
 set core_inputs [get_ports {ret_valid* ret_data* ret_lane* ret_slot* call_valid call_slot* call_mask*}]
 set core_outputs [get_ports {ret_ready* warp_valid warp_slot* warp_mask* warp_data*}]
 set_input_delay {*}$core -max 4000 $core_inputs
-set_input_delay {*}$core -min 0 $core_inputs
+set_input_delay {*}$core -min [expr {0 - $port_hold}] $core_inputs
 set_output_delay {*}$core -max 4000 $core_outputs
-set_output_delay {*}$core -min 0 $core_outputs
+set_output_delay {*}$core -min [expr {0 - $port_hold}] $core_outputs
 
 # register port
 set register_inputs [get_ports {reg_rst_n reg_req reg_write reg_addr* reg_wdata*}]

@@ -533,6 +533,13 @@ these wires, against 34 ps at hops of 100 um on wires of twice the minimum width
 than 1 ps per 100 um and raised the slew above 45 ps. Inverters (``INVx13_ASAP7_75t_SL``) took 21 ps per
 100 um at hops of 100 um with a slew of 41 ps, so they gain nothing at the same slew.
 
+Sign-off's extraction takes a wire's resistance per length from the kit's rules file, which holds one width
+for each layer, so it reads the trunk's wires at the resistance of minimum-width ones (11.9 ohm/um on M6,
+against 2.4 ohm/um at the drawn width) and at their capacitance. The router's extraction follows the drawn
+width. The ECO stage and the final reports therefore read the trunk rule at the layer's own width, so that
+the layout is closed on what sign-off reads, and the drawn wires keep 0.16 um. The silicon's trunk is then
+faster than its signed-off figure.
+
 Each tap drives its two partition clock pins directly, one branch for its column's free top registers and
 one for its column's clock gates. A clock gate whose registers lie in more than one column is copied into
 every further column, with the same enable and test enable, and each copy clocks the registers of its own

@@ -4,6 +4,7 @@ source flow/wrb_top/procs.tcl
 
 read_db $build_dir/droute.odb
 read_top_scenes
+set ::port_margin {setup 6 hold 6}
 
 # last misses on extracted wires
 # Each round repairs setup and then hold on the routed top, routes the changed nets again and extracts once more. A
@@ -15,31 +16,79 @@ set vt_share_bound 0.22
 
 # nets that detailed routing left in violation are taken up and routed again
 set block [ord::get_db_block]
-set nets {}
-set report [open $reports/droute_drc.rpt]
-while {[gets $report line] >= 0} {
-  if {[regexp {^\s*srcs:} $line]} {
-    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets $name $net
+proc reroute_violations {report_file} {
+  global block reports
+  set nets {}
+  set report [open $report_file]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets $name $net
+        }
       }
     }
   }
-}
-close $report
-puts "eco: [dict size $nets] nets in router violations: [dict keys $nets]"
-if {[dict size $nets]} {
-  global_route -start_incremental
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  close $report
+  puts "eco: [dict size $nets] nets in router violations: [dict keys $nets]"
+  if {[dict size $nets]} {
+    global_route -start_incremental
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
   }
-  global_route -end_incremental
-  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 }
+reroute_violations $reports/droute_drc.rpt
+
+# Clock rounds below can leave a few router faults that a later round clears, so their extraction keeps its result
+# despite them. The layout's last check and sign-off judge the routed result.
+proc extract_for_timing {rules file} {
+  extract_parasitics -ext_model_file $rules -allow_connection_faults
+  write_spef $file
+  read_spef $file
+}
+
+# trunk wires read at the layer's own width
+# Sign-off's extraction takes a wire's resistance per length from the rules file, which holds one width a layer, so
+# the trunk's 0.16 um wires read as 0.032 um ones there (11.9 ohm/um on M6 against 2.4 drawn). The repairs below
+# read them the same way, and the rule gets its drawn width back before the database is saved. A trunk net that the
+# router takes up meanwhile is routed again at that width.
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk_widths {}
+foreach layer_rule [$trunk_rule getLayerRules] {
+  set layer [$layer_rule getLayer]
+  if {[$layer getName] in {M6 M7}} {
+    dict set trunk_widths [$layer getName] [$layer_rule getWidth]
+    $layer_rule setWidth [$layer getWidth]
+  }
+}
+proc wire_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  set shape [odb::dbShape]
+  while {[$iterator next $shape]} {
+    lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  }
+  return $shapes
+}
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq $trunk_rule} {
+    dict set trunk_nets [$net getName] [wire_shapes $net]
+  }
+}
+puts "eco: [dict size $trunk_nets] trunk nets read at the layer width"
 
 extract_for_timing $rcx_rules $build_dir/eco.spef
 read_top_constraints
@@ -206,15 +255,12 @@ if {[dict size $added]} {
   repair_extracted_timing 3 10 2 $rcx_rules M2 M7
 }
 
-# useful skew at the last late registers
-# Sign-off's extraction puts the registers' mean clock arrival, and with it the port budgets, about 8 ps later than
-# this one, so the return pins' paths into early lane registers read tighter there. A register that ends a path with
-# little slack, and has hold slack at its input and setup slack at its outputs to spare, gets its clock one buffer
-# later. Only the new buffers move, so the other cells keep their routes.
+# clock gates whose enables miss
+# A clock gate whose enable misses gets its clock one buffer later. Its registers then stay inside the groups'
+# spread, and the repair below takes what that costs their paths. Only the new buffers move, so the other cells keep
+# their routes.
 set skew_cell BUFx2_ASAP7_75t_SL
 set late_slack 15
-set input_hold_spare 20
-set output_setup_spare 60
 extract_for_timing $rcx_rules $build_dir/eco.spef
 set skewed {}
 foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $late_slack] {
@@ -228,23 +274,12 @@ foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_
   if {$clock_pin eq ""} {
     continue
   }
-  # A clock gate whose enable misses gets its clock one buffer later too. Its registers then stay inside the
-  # groups' spread, and the repair below takes what that costs their paths.
-  if {[string match ICG* [get_property [get_lib_cells -of_objects [get_cells $name]] name]]} {
-    if {[get_property $data slack_max] < 0} {
-      dict set skewed $name $clock_pin
-    }
-    continue
-  }
-  set output_slack 1e9
-  foreach output [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
-    set output_slack [expr {min($output_slack, [get_property $output slack_max])}]
-  }
-  if {[get_property $data slack_min] > $input_hold_spare && $output_slack > $output_setup_spare} {
+  if {[string match ICG* [get_property [get_lib_cells -of_objects [get_cells $name]] name]]
+      && [get_property $data slack_max] < 0} {
     dict set skewed $name $clock_pin
   }
 }
-puts "eco: [dict size $skewed] late registers get their clock one buffer later"
+puts "eco: [dict size $skewed] clock gates get their clock one buffer later"
 if {[dict size $skewed]} {
   remove_fillers
   global_route -start_incremental
@@ -284,7 +319,7 @@ if {[dict size $skewed]} {
 
 # hold and setup once more, after the skew buffers
 unset_dont_use [get_lib_cells $hold_cells]
-repair_extracted_timing 2 10 2 $rcx_rules M2 M7
+repair_extracted_timing 3 10 2 $rcx_rules M2 M7
 extract_for_timing $rcx_rules $build_dir/eco.spef
 read_top_constraints
 global_connect
@@ -337,5 +372,41 @@ foreach entry [lsort -real -decreasing -index 0 $candidates] {
 }
 puts "eco: $swapped of [llength $candidates] super low threshold cells swapped to low threshold, $cells cells"
 report_scenes
+
+# drawn trunk width back, and trunk nets that the router took up routed again at it
+set moved {}
+dict for {name shapes} $trunk_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[wire_shapes $net] ne $shapes} {
+    lappend moved $net
+  }
+}
+foreach layer_rule [$trunk_rule getLayerRules] {
+  set name [[$layer_rule getLayer] getName]
+  if {[dict exists $trunk_widths $name]} {
+    $layer_rule setWidth [dict get $trunk_widths $name]
+  }
+}
+puts "eco: [llength $moved] trunk nets routed again at the drawn width"
+if {[llength $moved]} {
+  global_route -start_incremental
+  foreach net $moved {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+}
+
+# router faults left by the rounds above are routed again, up to three times
+for {set pass 0} {$pass < 3} {incr pass} {
+  detailed_route -check_only -output_drc $reports/eco_check.rpt
+  if {[file size $reports/eco_check.rpt] == 0} break
+  reroute_violations $reports/eco_check.rpt
+}
 
 save_stage eco

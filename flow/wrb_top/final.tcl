@@ -32,6 +32,15 @@ close $source
 file delete $build_dir/final_cells.v
 
 # extracted parasitics, one set of rules for every corner
+# The trunk's wires are read at the layer's own width, as sign-off's extraction reads them. The database, DEF and
+# GDS above keep the drawn width.
+set trunk_rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
+foreach layer_rule [$trunk_rule getLayerRules] {
+  set layer [$layer_rule getLayer]
+  if {[$layer getName] in {M6 M7}} {
+    $layer_rule setWidth [$layer getWidth]
+  }
+}
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
