@@ -73,11 +73,14 @@ $(eval $(call handoff_copy,wrb_top,scan_chains_wrb_top_clk.txt,wrb_top/reports/s
 $(eval $(call handoff_copy,wrb_top,scan_chains_wrb_top_reg_clk.txt,wrb_top/reports/scan_chains_reg_clk.txt,NOTE_SCAN))
 
 # The sign-off command extracts each level again from its DEF, with via resistance. Its parasitics are handed off,
-# and the views and reports below use them, once the DEF that it read is the final one.
+# and the views and reports below use them, once the DEF that it read is the final one. Its copy of the DEF marks
+# the supply pins special, which is taken out of both before they are compared.
+HANDOFF_PIN_MARK := s/^\(    - VDD + NET VDD\|    - VSS + NET VSS\) + SPECIAL + /\1 + /
 $(HANDOFF_LOGS)/%.extracted: $(HANDOFF_FROM)/%/final.def $(HANDOFF_FROM)/signoff/%/layout/final.def \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_FROM)/signoff/%/parasitics/$(corner).spef)
 	@mkdir -p $(@D)
-	@cmp -s $(BUILD)/$*/final.def $(BUILD)/signoff/$*/layout/final.def \
+	@[ "$$(sed -e '$(HANDOFF_PIN_MARK)' $(BUILD)/$*/final.def | sha1sum)" = \
+	  "$$(sed -e '$(HANDOFF_PIN_MARK)' $(BUILD)/signoff/$*/layout/final.def | sha1sum)" ] \
 	  || { echo "handoff: sign-off's extraction of $* is of another layout; run the sign-off command on the final one"; exit 1; }
 	touch $@
 
