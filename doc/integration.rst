@@ -108,17 +108,18 @@ The constraints put no source latency on ``clk``. Every port budget is taken fro
 the block's registers, so the block expects its registers, not its pin, to be aligned with the core's
 registers that talk to it. The core's tree must therefore reach the ``clk`` pin earlier than its own
 registers by the block's mean insertion delay, which chip integration takes as the latency of the block's
-clock pin. At the fifth top sign-off run that mean was 728.1 ps at SS (``runs/top-signoff.rst``); on the
-layout of commit bf9fecc the flow puts it at 608.4 ps at SS (``runs/clock-insertion.rst``), and the
-hand-off clock report gives it at SS, TT and FF for the delivered layout (``clock_wrb_top.rpt``, the
+clock pin. On the layout of commit 2bdecaf that mean is 631.9 ps at SS in flat timing on sign-off's
+parasitics (``runs/own-checks.rst``), and the hand-off clock report gives it at SS, TT and FF for the delivered layout (``clock_wrb_top.rpt``, the
 ``clk flop`` rows). The spread of the block's own registers around that mean is in the same rows, and the
 flat report (``flat_timing.rpt``) gives the arrival at every partition clock pin, partition register group
 and macro clock pin.
 
-The specification's limit of 590 ps to any flop or macro clock pin is missed (637.4 ps at SS on the layout
-of commit bf9fecc), because the trunk crosses most of the die before the first tap and the gated trees
-below the taps take about 255 ps (``signoff/pending``, ``clock_insertion``). The skew limit of 100 ps
-across partitions, top and macros is met in flat timing (53.4 ps, ``runs/clock-insertion.rst``).
+The specification's limit of 590 ps to any flop or macro clock pin is missed (658.9 ps at SS on the layout
+of commit 2bdecaf, flat on sign-off's parasitics), because the trunk crosses most of the die before the
+first tap and the gated trees below the taps take about 255 ps (``signoff/pending``, ``clock_insertion``).
+The skew limit of 100 ps across partitions, top and macros is met in flat timing (61.1 ps,
+``runs/own-checks.rst``). Sign-off's extraction reads the trunk's 0.16 um wires at the resistance of
+minimum-width wires, so these figures are pessimistic for the drawn trunk.
 
 The constraints drive every input, ``clk`` included, from ``BUFx4_ASAP7_75t_R`` and load every output
 with 5 fF. The chip's driver of ``clk`` must give a transition at the pin no slower than that buffer gives
@@ -328,11 +329,12 @@ flat report.
 What was not run or not signed off
 ----------------------------------
 
-* The top is not signed off. Its last finished sign-off run (layout of 909bea8) passed every check but
-  the static IR drop (``runs/top-signoff.rst``), and the ``ir`` check alone has since passed on the
-  current grid (``runs/top-ir.rst``). The partition's run passed (``runs/partition-signoff.rst``).
-* The insertion delay limit of 590 ps is missed, and flat timing shows misses at the top's ports that the
-  top's own sign-off does not (``runs/own-checks.rst``, ``signoff/pending``).
+* The top is not signed off. Its sign-off run of the layout of commit 2bdecaf ended ``SIGNOFF FAIL wrb_top
+  (not signed off): 26 passed; failed: routing, drc; open: slack``: setup misses by 11.1 ps at SS on eight
+  broadcast paths into ``u_part1``, and one jog on M6 in the clock net ``clock_gates1_clk`` breaks the
+  rule that M6 may not bend (``runs/top-signoff.rst``). Hold, IR drop and every other check pass. The
+  partition's run passed (``runs/partition-signoff.rst``).
+* The insertion delay limit of 590 ps is missed (``runs/own-checks.rst``, ``signoff/pending``).
 * The register file ``fakeregfile_64x64`` has an abstract and a typical-only timing view. Both GDS hold
   an empty cell in its place, so chip DRC and LVS need the memory's own layout. Every timing figure
   through a macro pin at SS and FF, and every power and IR figure, is an estimate.

@@ -248,3 +248,30 @@ about 30 ps later than the flow's extraction, mostly in the trunk:
 The flow's ECO stage closes on its own extraction (+1.0 ps setup, +2.5 ps hold), which reads these
 paths 15 ps more optimistic for setup and 12 ps for hold than the sign-off parasitics, so the layout is
 not yet closed by the project's own flat check either.
+
+Trunk read at the layer's width
+-------------------------------
+
+From commit 2bdecaf the ECO stage balances the clock groups on an extraction that reads the trunk's wide
+wires as sign-off's does (``runs/top-route.rst``, "Trunk wires at the layer's width"). ``make THREADS=2
+flat_timing`` on the parasitics of the top's sign-off run of that layout reads:
+
+.. code-block:: text
+
+   clock pin to the first buffer's output                         48.6
+   trunk, per 100 um (east end to the buffers before the taps)   36.2 to 36.7
+   clock pin to the tap outputs                         340.3 to 345.1
+   tap output to the partition clock pins               102.3 to 118.6
+   inside the partition, clock pin to its mean flop     163.3 to 164.6
+   tap output to the top's registers, mean and latest     289.7, 318.5
+   latest flop or macro clock pin                                658.9
+
+   MISS flat_insertion: SS func: 658.9 ps at the latest flop or macro clock pin, limit 590 ps
+   PASS flat_skew: SS func: 61.1 ps over 48791 clk flop and macro clock pins (597.8 to 658.9 ps)
+
+The flow's final report, which now reads the trunk the same way, puts the latest top register at 648.5
+ps and the mean at 625.3 ps. The trunk's 36 ps per 100 um is what sign-off's extraction gives the 0.16 um
+wires, whose resistance it takes at the layer's one width in the rules file. The measured curve's 19 ps
+per 100 um (``scripts/trunk_curve.tcl``) holds for the router's extraction at the drawn width only, so
+the wide rule gains nothing in the signed-off figure, and the trunk and the gated trees remain the causes
+of the miss.

@@ -461,3 +461,54 @@ in this history, and ``runs/top-route.rst`` says which scripts they used.
      - -
      - -
      - top-ir
+   * - top sign-off of the bf9fecc layout
+     - bf9fecc
+     - sign-off
+     - -14.1
+     - -0.06
+     - -9.4
+     - -
+     - 0
+     - 19,454
+     - top-signoff
+   * - top, ECO and final reports with the trunk read at the layer's width, ports 6 ps in hand, late
+       register skew kept (not kept)
+     - 2bdecaf (with the register skew step of bf9fecc)
+     - GDS
+     - -13.0
+     - -0.12
+     - +2.3
+     - -
+     - 9
+     - not recorded
+     - top-route
+   * - sign-off slack check alone of that layout
+     - the same
+     - sign-off (slack)
+     - -11.4
+     - -0.06
+     - +1.2
+     - -
+     - -
+     - -
+     - top-route
+   * - top, the same without the register skew step
+     - 2bdecaf
+     - GDS
+     - -13.4
+     - -0.08
+     - +2.1
+     - -
+     - 1
+     - 19,462
+     - top-route
+   * - top sign-off of the 2bdecaf layout
+     - 2bdecaf
+     - sign-off
+     - -11.1
+     - -0.04
+     - +1.8
+     - -
+     - 2 (deck), 3 (router rules)
+     - 19,462
+     - top-signoff

@@ -127,3 +127,47 @@ most 458 flops. ``make THREADS=2 scan_sim`` gives ``SCAN PASS 14 chains, 706 edg
 chains, 916 edges``, and ``make THREADS=2 xcheck`` gives XCHECK PASS for the top RTL (300 cycles), the partition netlist (100 cycles) and the top netlist with partitions (300 cycles). Flat timing of this layout is in
 ``runs/clock-insertion.rst``; it ran on the top's flow parasitics, because the top's sign-off run had not
 ended.
+
+Layout of commit 2bdecaf
+------------------------
+
+On the routed layouts of commit 2bdecaf (partition unchanged since 992f367), ``make THREADS=2 figures``
+passes every figure: partition as before, top hold buffers 9.16% (1,782.6 of 19,462.1 um2), SLVT 19.64%
+of 156,029 cells, channels 10.476 um, margins 5.184 um, 133 chains of at most 458 flops. ``make THREADS=2
+scan_sim`` gives ``SCAN PASS 14 chains, 706 edges`` and ``SCAN PASS 133 chains, 916 edges``, ``make
+THREADS=2 xcheck`` passes its three runs, and ``make floorplan_check`` passes.
+
+``make THREADS=2 flat_timing`` on the parasitics of the top's sign-off run of this layout
+(``build/signoff/wrb_top/parasitics``, with the partition's from its run at 992f367) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+   * - flat_setup
+     - miss: -11.3 ps at SS in func (TNS -48.8 ps)
+   * - flat_hold
+     - pass: +1.8 ps at FF in func and shift, +8.1 ps at SS, +8.6 ps at TT
+   * - flat_insertion
+     - miss: 658.9 ps at the latest flop or macro clock pin, against 590 ps
+   * - flat_skew
+     - pass: 61.1 ps over 48,791 clock pins (597.8 to 658.9 ps)
+   * - flat_port_hold
+     - pass: none of the 2,835 partition ports misses hold, worst +77.1 ps at SS
+   * - flat_parasitics
+     - pass: every loaded net's driver annotated
+
+Hand-off
+--------
+
+``make THREADS=4 handoff`` on the same layouts took 427 s and wrote 27 files into build/handoff with a
+manifest (``build/handoff/manifest.csv``): GDS of the partition and of the top with the partitions merged,
+LEF, Liberty at SS, TT and FF of both levels (each corner in a session of its own), netlists with and
+without supplies, one SPEF for each level (sign-off's rules hold one model, so it serves every corner),
+SDC of both modes and the partition's budgets, clock reports of both levels, flat timing and the scan chain
+reports. Three views are named in the manifest as not written, each with its reason: the register file's
+GDS (the kit has none), per-corner SPEF files, and flat timing at TT. Its first run stopped at the check
+that sign-off extracted the final layout, because the sign-off command's copy of the partition's DEF marks
+the supply pins special; the check now takes that mark out of both files, and it still stops on two
+different layouts.

@@ -13,16 +13,16 @@ wrb_part,synth_cells,25807
 wrb_part,timed_endpoints,22324
 wrb_part,wire_length_um,330048
 wrb_top,bench_transfers_per_cycle,0.9845
-wrb_top,cell_area_um2,17723.7
+wrb_top,cell_area_um2,19462.1
 wrb_top,core_area_um2,104804
 wrb_top,die_area_um2,233101
 wrb_top,excepted_endpoints,686
 wrb_top,exceptions,19
-wrb_top,hold_slack_ns,0.003433
+wrb_top,hold_slack_ns,0.001819
 wrb_top,max_delays_ns,8.727
 wrb_top,period_ns,0.909
-wrb_top,power_mw,681.994
-wrb_top,setup_slack_ns,0.005088
+wrb_top,power_mw,695.234
+wrb_top,setup_slack_ns,-0.011142
 wrb_top,synth_cells,28769
-wrb_top,timed_endpoints,81458
-wrb_top,wire_length_um,4.35001e+06
+wrb_top,timed_endpoints,81534
+wrb_top,wire_length_um,4.40442e+06

@@ -415,3 +415,51 @@ parasitics too. The worst path is now ``ret_valid[12]`` into the enable of lane 
      - 565.0 ps; 556.6 / 719.7 / 757.8 ps (the minimum is a partition pin)
    * - clock at FF: partition pins, registers (min / mean / max)
      - 399.2 ps; 394.4 / 488.1 / 519.4 ps
+
+Trunk wires at the layer's width
+--------------------------------
+
+The sign-off run of the bf9fecc layout (``runs/top-signoff.rst``, "Trunk forks and ECO balancing") read
+-14.1 ps setup and -9.4 ps hold where the flow had read +1.0 ps and +2.5 ps. Sign-off's extraction gives
+the trunk's 0.16 um wires the resistance per length that the rules file holds for the layer's one width
+(0.032 um), and the router's extraction follows the drawn width. From commit 2bdecaf the ECO stage reads
+the trunk rule at the layer's width from its first extraction to its end and gives the rule its drawn width
+back before the database is saved. Trunk nets that the router takes up meanwhile are routed again at that
+width, and nets in router violations are routed again up to three times. The final reports read the trunk
+the same way. The data ports are repaired with 6 ps of setup and hold in hand (``::port_margin``), and the
+ECO's register skew step, which had been added for that difference, now only moves the clocks of clock
+gates whose enables miss. Both runs below are ``make THREADS=8 wrb_top`` from the routed database of the
+same commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - flow setup at SS (WNS / TNS)
+     - flow hold at FF
+     - router violations
+     - sign-off or flat timing
+   * - register skew step kept (318 registers one buffer later)
+     - -13.0 ps / -119.0 ps
+     - +2.3 ps
+     - 9
+     - sign-off slack check alone (``signoff run signoff/wrb_top.toml --only slack -j 4``): setup -11.4
+       ps, 13 endpoints, hold +1.2 ps
+   * - register skew step left out (commit 2bdecaf)
+     - -13.4 ps / -83.3 ps
+     - +2.1 ps
+     - 1 (a rect-only marker on ``clock_gates1_clk``)
+     - ``make flat_timing`` on sign-off's parasitics: setup -11.3 ps (TNS -48.8 ps), hold +1.8 ps at FF,
+       every partition port met
+
+The flow now reads within 2 ps of sign-off, and the port hold misses of the bf9fecc layout are gone. What
+remains is real setup. The worst paths run from the lane head control registers, whose leaf trees put
+some of them 50 ps after their group's mean arrival (``u_ingress.g_lane[0].head_control[0]`` at 666 ps),
+into the inputs of ``u_part1`` in column 0, an outer column. The ECO stage reads that
+partition at -12.2 ps on its inputs and -9.4 ps on its outputs into the spine, so that moving its clock
+gains nothing either way.
+
+Judging the two partitions of each column apart, so that a single partition could get its clock one buffer
+later, shifted ``u_part2`` and ``u_part5`` alone and left ``u_part1`` as it was. It ended the ECO's last
+repair at -12.2 ps (TNS -122.8 ps) against -11.1 ps (TNS -55.1 ps) with whole columns, so it was not kept
+(run of the ECO stage alone on the routed database of commit 2bdecaf, four threads).

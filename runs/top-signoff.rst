@@ -164,3 +164,107 @@ The fifth run took the layout of commit 909bea8 at that commit with ``-j 12``
 
 The verdict was ``SIGNOFF OPEN wrb_top (not signed off): 28 passed; open: ir``. Every check but the IR
 drop passes, and that one stands in ``signoff/pending`` with its figure and cause.
+
+Trunk forks and ECO balancing
+-----------------------------
+
+The sixth run took the layout of commit bf9fecc (``signoff run signoff/wrb_top.toml -j 10 --record``)
+and took 131 minutes. It read the pending rows of that commit, one of which (``wrb_top:ir``) had already
+been removed from the working tree after the ir check alone had passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, design, structure, crossings, placement, rtl, equiv, lvs, coverage, grid, parasitics,
+       electrical, corners, bench, macros, gatesim, power, mutants, routing, drc, exceptions, clocks,
+       constrained, sdc, levels, goals
+     - pass
+   * - slack
+     - open: setup -14.1 ps at SS in func (``ret_valid[14]`` into the enable of the column 1 copy of lane
+       14's tail gate, 9 endpoints miss), hold -9.4 ps at FF (``ret_lane[17]`` into
+       ``u_ingress.g_lane[3].head_control[2]``, 59 endpoints), -2.9 ps at TT (11) and -1.5 ps at SS (2)
+   * - ir
+     - fail on the stale pending row only: the drop itself passed, as in the run recorded in
+       ``runs/top-ir.rst``
+   * - record
+     - setup -14.1 ps, hold -9.4 ps, 695.4 mW on the workload (estimate), 19,454 um2 of cells
+
+The verdict was ``SIGNOFF FAIL wrb_top (not signed off): 27 passed; failed: ir; open: slack``. The flow
+had ended this layout at +1.0 ps setup and +2.5 ps hold.
+
+The difference comes from the clock trunk. Sign-off's extraction gives the 93 um M6 segment of
+``clock_trunk0_clk`` 1,108 ohm, which is 11.9 ohm/um, the rules file's value for the layer's one width
+(0.032 um). The GDS carries the wire at its drawn 0.16 um, and the router's extraction reads the whole net at
+768 ohm and 55 fF against sign-off's 2,799 ohm and 26 fF. Setting the cut layers' resistance or choosing
+one of the router's older extraction engines changed nothing. With the trunk rule's M6 and M7 width set to
+the layer's own width during extraction only, the router's extraction gave 2,763 ohm and 27 fF for that
+net, and the slack of every top port read within a few ps of sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst port path, layout of bf9fecc
+     - router, drawn width
+     - router, layer width
+     - sign-off
+   * - setup at SS (``ret_valid[14]`` into the gate enable)
+     - +1.0 ps
+     - -11.5 ps
+     - -14.3 ps
+   * - hold at FF (``ret_lane[17]`` into ``g_lane[3].head_control[2]``)
+     - +3.3 ps
+     - -9.5 ps
+     - -10.7 ps
+   * - sign-off minus router over all 5,950 port paths, setup (5th percentile / median)
+     - -13.6 / -2.9 ps
+     - -3.8 / +3.8 ps
+     -
+   * - the same, hold at FF
+     - -20.7 / -6.5 ps
+     - -4.9 / +0.4 ps
+     -
+
+The sign-off column here is the router's timer on sign-off's SPEF, which puts these two paths 0.2 and
+1.3 ps below sign-off's own report. The ECO stage and the final reports now read the trunk rule at the
+layer's width, and the ECO repairs the data ports with 6 ps of setup and hold in hand
+(``::port_margin`` in the constraints), which covers the 5th percentile of what remains.
+
+Trunk read at the layer's width
+-------------------------------
+
+The seventh run took the layout of commit 2bdecaf (``signoff run signoff/wrb_top.toml -j 10 --record``,
+146 minutes, beside the project's own checks and the hand-off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, design, structure, crossings, placement, equiv, rtl, grid, bench, macros, gatesim,
+       coverage, parasitics, electrical, corners, power, lvs, mutants, exceptions, clocks, constrained,
+       sdc, levels, goals
+     - pass
+   * - ir
+     - pass: 1.76% on VDD and 1.79% on VSS, at most 2.0%
+   * - slack
+     - open: setup -11.1 ps at SS in func (``u_ingress.g_lane[11].head_control[2]`` into
+       ``u_part1/ln_valid[11]``, 8 endpoints, -39.7 ps in all); hold met in every mode at every corner
+       (+1.8 ps)
+   * - drc
+     - fail: rule M6.AUX.3 (M6 may not bend), 2 markers at (409.10, 152.64) on ``clock_gates1_clk``
+   * - routing
+     - fail: 3 rect-only markers on M6 at the same place on ``clock_gates1_clk``
+   * - record
+     - setup -11.1 ps, hold +1.8 ps, 695.2 mW on the workload (estimate), 19,462 um2 of cells
+
+The verdict was ``SIGNOFF FAIL wrb_top (not signed off): 26 passed; failed: routing, drc; open: slack``.
+
+Reading the trunk as sign-off does cleared every hold miss and the port paths into the clock gates' enables,
+and sign-off's setup figure is 2.3 ps better than the flow's own (-13.4 ps). What remains of setup is the
+broadcast into ``u_part1`` (``runs/top-route.rst``). The bend is new. The ECO stage reads the trunk rule at
+the layer's width, the router took up 17 trunk nets in that time, and the stage routes them again at the
+drawn 0.16 um at its end. One of them, the net from the tap of column 1 to its clock gates, kept a jog on M6
+that the router's own check reports as a rect-only marker (the one router violation of the flow's final
+report) and that the deck forbids. Routing the stage's router faults again three times did not remove it.
