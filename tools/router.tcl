@@ -11,3 +11,8 @@ proc repair_extracted_timing {rounds setup_margin hold_margin rules bottom_layer
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 }
+
+# extraction that keeps its result despite opens and shorts that a later routing round clears
+proc extract_despite_faults {rules} {
+  extract_parasitics -ext_model_file $rules -allow_connection_faults
+}
