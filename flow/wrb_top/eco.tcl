@@ -49,7 +49,7 @@ reroute_violations $reports/droute_drc.rpt
 # Clock rounds below can leave a few router faults that a later round clears, so their extraction keeps its result
 # despite them. The layout's last check and sign-off judge the routed result.
 proc extract_for_timing {rules file} {
-  extract_parasitics -ext_model_file $rules -allow_connection_faults
+  extract_despite_faults $rules
   write_spef $file
   read_spef $file
 }
