@@ -15,10 +15,15 @@ set vt_swap_margin 30
 set vt_share_bound 0.22
 
 # nets that detailed routing left in violation are taken up and routed again
+# With a reach, the nets whose wires or vias come within that many microns of a violation, on its layer or above,
+# are taken up as well, so that the router has room where the nets of the violation alone found none.
 set block [ord::get_db_block]
-proc reroute_violations {report_file} {
+proc reroute_violations {report_file {reach 0}} {
   global block reports
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($reach * $dbu)}]
   set nets {}
+  set windows {}
   set report [open $report_file]
   while {[gets $report line] >= 0} {
     if {[regexp {^\s*srcs:} $line]} {
@@ -28,10 +33,35 @@ proc reroute_violations {report_file} {
           dict set nets $name $net
         }
       }
+    } elseif {$margin > 0 && [regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line \
+                -> x0 y0 x1 y1 layer]} {
+      set level [[[[ord::get_db] getTech] findLayer $layer] getRoutingLevel]
+      lappend windows [list [expr {round($x0 * $dbu) - $margin}] [expr {round($y0 * $dbu) - $margin}] \
+        [expr {round($x1 * $dbu) + $margin}] [expr {round($y1 * $dbu) + $margin}] $level]
     }
   }
   close $report
-  puts "eco: [dict size $nets] nets in router violations: [dict keys $nets]"
+  set near 0
+  if {[llength $windows]} {
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [dict exists $nets [$net getName]] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      set box [[$net getWire] getBBox]
+      foreach window $windows {
+        lassign $window wx0 wy0 wx1 wy1 level
+        if {[$box xMax] < $wx0 || [$box xMin] > $wx1 || [$box yMax] < $wy0 || [$box yMin] > $wy1} {
+          continue
+        }
+        if {[wire_near $net $wx0 $wy0 $wx1 $wy1 $level]} {
+          dict set nets [$net getName] $net
+          incr near
+          break
+        }
+      }
+    }
+  }
+  puts "eco: [dict size $nets] nets in or near router violations ($near within $reach um): [dict keys $nets]"
   if {[dict size $nets]} {
     global_route -start_incremental
     dict for {name net} $nets {
@@ -43,6 +73,21 @@ proc reroute_violations {report_file} {
     global_route -end_incremental
     detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
   }
+}
+# whether a net has a via, or a wire on the given routing level or above, inside a window
+proc wire_near {net x0 y0 x1 y1 level} {
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin [$net getWire]
+  set shape [odb::dbShape]
+  while {[$iterator next $shape]} {
+    if {[$shape xMax] < $x0 || [$shape xMin] > $x1 || [$shape yMax] < $y0 || [$shape yMin] > $y1} {
+      continue
+    }
+    if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] >= $level} {
+      return 1
+    }
+  }
+  return 0
 }
 reroute_violations $reports/droute_drc.rpt
 
@@ -57,15 +102,19 @@ proc extract_for_timing {rules file} {
 # trunk wires read at the layer's own width
 # Sign-off's extraction takes a wire's resistance per length from the rules file, which holds one width a layer, so
 # the trunk's 0.16 um wires read as 0.032 um ones there (11.9 ohm/um on M6 against 2.4 drawn). The repairs below
-# read them the same way, and the rule gets its drawn width back before the database is saved. A trunk net that the
-# router takes up meanwhile is routed again at that width.
+# read them the same way, and the rule gets its drawn width back before the database is saved. Its spacing grows by
+# half the width taken off meanwhile, so that wires routed next to a trunk keep their distance from its drawn edge.
+# A trunk net that the router takes up meanwhile is routed again at the drawn width.
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_widths {}
 foreach layer_rule [$trunk_rule getLayerRules] {
   set layer [$layer_rule getLayer]
   if {[$layer getName] in {M6 M7}} {
-    dict set trunk_widths [$layer getName] [$layer_rule getWidth]
+    set width [$layer_rule getWidth]
+    set spacing [$layer_rule getSpacing]
+    dict set trunk_widths [$layer getName] [list $width $spacing]
     $layer_rule setWidth [$layer getWidth]
+    $layer_rule setSpacing [expr {$spacing + ($width - [$layer getWidth]) / 2}]
   }
 }
 proc wire_shapes {net} {
@@ -317,9 +366,10 @@ if {[dict size $skewed]} {
   report_scenes
 }
 
-# hold and setup once more, after the skew buffers
+# hold and setup once more, after the skew buffers, with the router's closing steps for the narrow misses that are
+# left: late nets that go round are shortened, and late registers' clocks are moved
 unset_dont_use [get_lib_cells $hold_cells]
-repair_extracted_timing 3 10 2 $rcx_rules M2 M7
+repair_extracted_timing 3 10 2 $rcx_rules M2 M7 1
 extract_for_timing $rcx_rules $build_dir/eco.spef
 read_top_constraints
 global_connect
@@ -387,7 +437,9 @@ dict for {name shapes} $trunk_nets {
 foreach layer_rule [$trunk_rule getLayerRules] {
   set name [[$layer_rule getLayer] getName]
   if {[dict exists $trunk_widths $name]} {
-    $layer_rule setWidth [dict get $trunk_widths $name]
+    lassign [dict get $trunk_widths $name] width spacing
+    $layer_rule setWidth $width
+    $layer_rule setSpacing $spacing
   }
 }
 puts "eco: [llength $moved] trunk nets routed again at the drawn width"
@@ -402,11 +454,12 @@ if {[llength $moved]} {
   detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 }
 
-# router faults left by the rounds above are routed again, up to three times
-for {set pass 0} {$pass < 3} {incr pass} {
+# router faults left by the rounds above are routed again, up to four times, each time with the nets around them
+# taken up in a wider reach
+for {set pass 0} {$pass < 4} {incr pass} {
   detailed_route -check_only -output_drc $reports/eco_check.rpt
   if {[file size $reports/eco_check.rpt] == 0} break
-  reroute_violations $reports/eco_check.rpt
+  reroute_violations $reports/eco_check.rpt $pass
 }
 
 save_stage eco
