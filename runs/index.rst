@@ -512,3 +512,63 @@ in this history, and ``runs/top-route.rst`` says which scripts they used.
      - 2 (deck), 3 (router rules)
      - 19,462
      - top-signoff
+   * - top, repeaters spaced again at global route (stopped at global route, not kept)
+     - 015e88b with its groute step changed
+     - global route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-route
+   * - top ECO alone, trunk rule spaced while read narrow, faults routed with nearby nets (six threads)
+     - bc9aed5 routed database, ECO of 015e88b without its closing steps
+     - final report
+     - -4.1
+     - not recorded
+     - +2.8
+     - -
+     - 0
+     - not recorded
+     - top-route
+   * - the same with long hops on late paths (not kept)
+     - the same, with a hop step
+     - GDS
+     - -13.0
+     - -0.26
+     - +1.9
+     - -
+     - 0
+     - not recorded
+     - top-route
+   * - top, the ECO's last repair with the router's closing steps
+     - 015e88b
+     - GDS
+     - -4.9
+     - -0.03
+     - +2.8
+     - -
+     - 0
+     - 19,483
+     - top-route
+   * - top, and late nets kept apart in the global route repair (not kept)
+     - 015e88b with its groute step changed
+     - GDS
+     - -18.0
+     - -0.29
+     - +2.5
+     - -
+     - 0
+     - not recorded
+     - top-route
+   * - sign-off slack and routing checks alone of the 015e88b layout
+     - 015e88b
+     - sign-off (slack, routing)
+     - -6.0
+     - -0.04
+     - +0.3
+     - -
+     - 0 (router rules)
+     - -
+     - top-signoff

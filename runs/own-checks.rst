@@ -158,6 +158,43 @@ THREADS=2 xcheck`` passes its three runs, and ``make floorplan_check`` passes.
    * - flat_parasitics
      - pass: every loaded net's driver annotated
 
+Layout of commit 015e88b
+------------------------
+
+On the routed layouts of commit 015e88b (partition unchanged since 992f367), ``make THREADS=1 figures``
+passes every figure: partition as before, top hold buffers 9.24% (1,800.2 of 19,483.3 um2, 26,258
+hold buffers), SLVT 19.66% of 156,255 cells, channels 10.476 um, margins 5.184
+um, 133 chains of at most 458 flops. ``make THREADS=1 scan_sim`` gives ``SCAN PASS 14 chains, 706 edges``
+and ``SCAN PASS 133 chains, 916 edges``, ``make THREADS=1 xcheck`` gives XCHECK PASS for its three runs,
+and ``make floorplan_check`` passes.
+
+``make THREADS=4 flat_timing FLAT_TOP_NETLIST=build/signoff_quick_a/layout/final.v
+FLAT_TOP_SPEF='build/signoff_quick_a/parasitics/{corner}.spef'`` reads the top as the sign-off slack check
+of this layout wrote it (``runs/top-signoff.rst``), with the partition's parasitics from its run at
+992f367:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+   * - flat_setup
+     - miss: -5.8 ps at SS in func (TNS -27.8 ps)
+   * - flat_hold
+     - pass: +0.4 ps at FF, +8.9 ps at SS, +9.5 ps at TT
+   * - flat_parasitics
+     - pass: every driver of a loaded net annotated
+   * - flat_insertion
+     - miss: 669.8 ps at the latest flop or macro clock pin at SS, against 590 ps
+   * - flat_skew
+     - pass: 46.9 ps over 48,791 flop and macro clock pins (622.9 to 669.8 ps)
+   * - flat_port_hold
+     - pass: none of the 2,835 partition ports misses hold in either mode at SS, TT or FF
+
+The latest clock pin is 10.9 ps later than on the layout of 2bdecaf and skew 14.2 ps smaller. The last
+repair's closing steps may move late registers' clocks, and the ECO's clock rounds started from another
+routing; which of these moved the latest pin was not traced.
+
 Hand-off
 --------
 

@@ -463,3 +463,62 @@ Judging the two partitions of each column apart, so that a single partition coul
 later, shifted ``u_part2`` and ``u_part5`` alone and left ``u_part1`` as it was. It ended the ECO's last
 repair at -12.2 ps (TNS -122.8 ps) against -11.1 ps (TNS -55.1 ps) with whole columns, so it was not kept
 (run of the ECO stage alone on the routed database of commit 2bdecaf, four threads).
+
+The M6 jog and the last setup misses
+------------------------------------
+
+The sign-off run of the 2bdecaf layout failed its routing and drc checks on one jog of ``clock_gates1_clk``
+on M6, and read setup -11.1 ps on the broadcast into ``u_part1``. The router's failing-path report on the
+ECO stage's result put that path at 454 um of wire with 9 repeaters, running at 713 ps/mm against the 330
+ps/mm of the router's best wires for the same distance: the lane logic ahead of it takes 278 ps, the
+repeaters and wire 324 ps. Each row below is a run on the routed database of commit bc9aed5 (ECO and
+final stages alone, eight threads) unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ECO end (setup WNS / TNS at SS)
+     - final report (setup WNS / TNS at SS, hold at FF)
+     - router violations
+     - result
+   * - repeaters spaced again at global route: on chains of two-pin repeater nets whose global routes
+       lie at least 60% on M6 and M7, a repeater out where the strong buffer ahead reaches the next pin
+       within 100 um, then 110 um (whole flow from global route)
+     - -
+     - -
+     - -
+     - stopped at global route: 11, then 43 of 29,241 repeaters qualified. Of the 50,565 buffers
+       between two two-pin nets, 36,547 have under a tenth of their global route on M6 and M7
+   * - the trunk rule's spacing grown by the width taken off while it reads narrow, and router faults
+       routed again with the nets within 0, 1, 2 and 3 um of them (six threads)
+     - -9.2 ps / -23.3 ps
+     - -4.1 ps / not recorded, +2.8 ps
+     - 0
+     - the jog is gone: 32 trunk nets were still taken up and routed again at the drawn width, and the
+       second pass, with the 25 nets within 1 um, cleared the last violation
+   * - and on each path under 10 ps, strong repeaters out where the buffer ahead reaches the next pin
+       within 110 um (60 out)
+     - -14.2 ps / -589.9 ps
+     - -13.0 ps / -262.9 ps, +1.9 ps
+     - 0
+     - not kept: the repair put length buffers back on the path into ``u_part1``
+       (``max_length266689``, ``max_length266734``) and left it at -13.0 ps
+   * - the spacing and reach, with the last repair's closing steps (``-all_gains``: late nets that go
+       round shortened, late registers' clocks moved)
+     - -9.1 ps / -23.7 ps
+     - -4.9 ps / -28.1 ps, +2.8 ps
+     - 0
+     - kept (commit 015e88b)
+   * - and setup repair on global routes keeping the tracks beside long late nets free (whole flow,
+       ``make THREADS=8 wrb_top``)
+     - -16.5 ps / -503.2 ps
+     - -18.0 ps / -294.2 ps, +2.5 ps
+     - 0
+     - not kept: -91.4 ps (TNS -7.44 ns) after the global route repair, and the ECO did not recover it
+
+The spacing grown on the narrow-read rule did not keep the router off the trunk (32 trunk nets were taken
+up, against 17 before), but the passes that take up the nets around a fault cleared the jog in each run.
+The kept layout's last misses are the enables of two clock gates of lane 14 in column 1 from
+``ret_valid[14]`` (-4.9 and -4.4 ps), whose copies sit a column away from the port, and the broadcast from
+the lane head control registers into ``u_admit`` and the partitions of columns 3 and 0 (-2.4 to -1.1 ps).

@@ -268,3 +268,31 @@ the layer's width, the router took up 17 trunk nets in that time, and the stage 
 drawn 0.16 um at its end. One of them, the net from the tap of column 1 to its clock gates, kept a jog on M6
 that the router's own check reports as a rect-only marker (the one router violation of the flow's final
 report) and that the deck forbids. Routing the stage's router faults again three times did not remove it.
+
+Layout of commit 015e88b: slack and routing checks alone, and drc
+------------------------------------------------------------------
+
+The ECO stage of commit 015e88b routes the router's faults again with the nets around them and ends with
+the router's closing steps (``runs/top-route.rst``, "The M6 jog and the last setup misses"). ``make
+THREADS=8 wrb_top`` at that commit rebuilt the top from its floorplan and wrote the same final DEF (SHA-1
+08c29065) as the run of the ECO stage alone on the routed database of commit bc9aed5. Its flow reads setup
+-4.9 ps (TNS -28.1 ps) at SS, hold +2.8 ps at FF and no router violation. Within the session's time the
+sign-off command ran on it as ``signoff run signoff/wrb_top.toml --only slack,routing -j 8 --out
+build/signoff_quick_a`` and ``signoff run signoff/wrb_top.toml --only drc -j 6 --out
+build/signoff_quick_b``, side by side, not as a whole recorded run.
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed, 1086 s
+           fail setup/func/SS: -0.006017 ns (at least 0), ret_valid[14] to
+           u_ingress.g_lane[14].u_head_gate.u_icg_column1/ENA; 20 of 36452 endpoints miss, by 0.03859 ns in all
+   FAIL  routing      6 of 7 items passed, 2185 s
+           fail pending/*: nothing fails under the pending row wrb_top:routing: remove the row
+   figures: wire_length_um=4.4044e+06 period_ns=0.909 setup_slack_ns=-0.006017 hold_slack_ns=0.000339
+   SIGNOFF FAIL wrb_top (not signed off): 0 passed; failed: routing; open: slack; not run: ...
+
+The routing check found nothing on the layout; it failed only because the pending row
+``wrb_top:routing`` still stood, and the row is now removed. Setup misses by 6.0 ps at SS on 20 endpoints,
+against 11.1 ps on 8 for the layout of 2bdecaf, and hold is met at every corner by 0.3 ps. The worst ends
+are the enables of the two clock gates of lane 14 in column 1, fed from ``ret_valid[14]`` a column away,
+and the broadcast from the lane head control registers into ``u_admit`` and the partitions.
