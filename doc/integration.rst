@@ -334,7 +334,7 @@ What was not run or not signed off
   broadcast paths into ``u_part1``, and one jog on M6 in the clock net ``clock_gates1_clk`` breaks the
   rule that M6 may not bend (``runs/top-signoff.rst``). Hold, IR drop and every other check pass. The
   partition's run passed (``runs/partition-signoff.rst``). The later layout of commit 015e88b has no jog
-  (its routing check passes) and misses setup by 6.0 ps on 20 endpoints, with hold met; its slack, routing
+  (its routing and drc checks pass) and misses setup by 6.0 ps on 20 endpoints, with hold met; its slack, routing
   and drc checks ran alone, not as a whole run, and the hand-off views and the figures of this document
   were not written again for it.
 * The insertion delay limit of 590 ps is missed (``runs/own-checks.rst``, ``signoff/pending``).

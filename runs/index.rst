@@ -572,3 +572,13 @@ in this history, and ``runs/top-route.rst`` says which scripts they used.
      - 0 (router rules)
      - -
      - top-signoff
+   * - sign-off drc check alone of the 015e88b layout
+     - 015e88b
+     - sign-off (drc)
+     - -
+     - -
+     - -
+     - -
+     - 0 (deck)
+     - -
+     - top-signoff

@@ -296,3 +296,14 @@ The routing check found nothing on the layout; it failed only because the pendin
 against 11.1 ps on 8 for the layout of 2bdecaf, and hold is met at every corner by 0.3 ps. The worst ends
 are the enables of the two clock gates of lane 14 in column 1, fed from ``ret_valid[14]`` a column away,
 and the broadcast from the lane head control registers into ``u_admit`` and the partitions.
+
+The drc check ended after 4,462 s:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 4462 s
+           fail pending/*: nothing fails under the pending row wrb_top:drc: remove the row
+
+The deck found nothing on the layout, so the jog of the 2bdecaf layout is gone, and the row
+``wrb_top:drc`` is removed. Of the top's checks, only slack is still open. The other checks of the
+whole run were not run on this layout.
