@@ -9,11 +9,15 @@ PART_STAGES := floorplan power scan_swap global_place scan_stitch detail_place c
 PART_ABSTRACT_FROM := final
 TOP_STAGES := floorplan pdn place cts repair groute droute eco final
 
+# The top that is delivered is the frozen top with the register port ECO (eco/eco.mk), and the project's own checks
+# read it.
+TOP_LAYOUT := wrb_top_eco
+
 .DEFAULT_GOAL := all
 .PHONY: all synth wrb_part wrb_top abstract ci floorplan_check clean FORCE
 .DELETE_ON_ERROR:
 
-all: synth wrb_part wrb_top
+all: synth wrb_part wrb_top wrb_top_eco
 
 # Every target depends on a key, a file of checksums over all that it reads. A key is written again only when its
 # content changes, so make goes by content: a fresh checkout over a kept build folder redoes nothing.
@@ -170,20 +174,23 @@ wrb_top-gds: $(BUILD)/wrb_top/final.gds $(BUILD)/wrb_top/final.png
 wrb_part: $(BUILD)/wrb_part/$(lastword $(PART_STAGES)).odb wrb_part-gds abstract
 wrb_top: $(BUILD)/wrb_top/$(lastword $(TOP_STAGES)).odb wrb_top-gds
 
+include eco/eco.mk
+
 # continuous integration: every step runs and the summary line counts them
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
-# Both levels to GDS, the sign-off command on each, the partition first because the top's run reads its verdict,
-# then the project's own checks of the routed layout. Every step runs, and the target fails if any did.
+# Both levels to GDS with the top's ECO, the sign-off command on the partition and on the top with its ECO, the
+# partition first because the top's run reads its verdict, then the project's own checks of the routed layout.
+# Every step runs, and the target fails if any did.
 SIGNOFF_CHECKS := figures flat_timing scan_sim xcheck floorplan_check
 .PHONY: signoff
 
 signoff:
-	$(MAKE) THREADS=$(THREADS) wrb_part wrb_top
+	$(MAKE) THREADS=$(THREADS) wrb_part wrb_top wrb_top_eco
 	status=0; \
 	$(SIGNOFF) run signoff/wrb_part.toml -j $(THREADS) --record || status=1; \
-	$(SIGNOFF) run signoff/wrb_top.toml -j $(THREADS) --record || status=1; \
+	$(SIGNOFF) run signoff/wrb_top_eco.toml -j $(THREADS) --record || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) THREADS=$(THREADS) $$check || status=1; done; \
 	exit $$status
 
@@ -251,7 +258,7 @@ SIM_MODELS := $(KIT_MODELS) rtl/models/fakeregfile_64x64.sv
 SIM_NETLIST := $(CHECKS)/final
 PART_INSTANCES := $(addprefix u_part,0 1 2 3 4 5 6 7)
 PART_SCAN_REPORT := $(BUILD)/wrb_part/reports/scan_chains.txt
-TOP_SCAN_REPORTS := $(BUILD)/wrb_top/reports/scan_chains_clk.txt $(BUILD)/wrb_top/reports/scan_chains_reg_clk.txt
+TOP_SCAN_REPORTS := $(BUILD)/$(TOP_LAYOUT)/reports/scan_chains_clk.txt $(BUILD)/$(TOP_LAYOUT)/reports/scan_chains_reg_clk.txt
 .PHONY: scan_sim-wrb_part scan_sim-wrb_top scan_sim-bad xcheck-rtl xcheck-wrb_part xcheck-wrb_top
 
 # routed netlists with the regular threshold cells, as above
@@ -267,7 +274,7 @@ scan_sim-wrb_part: $(SIM_NETLIST)/wrb_part.v $(PART_SCAN_REPORT)
 	  --out $(CHECKS)/scan/wrb_part $(SIM_MODELS) tests/scan_shift_tb.sv
 
 # the register clock chain shifts on the core clock's edges
-scan_sim-wrb_top: $(SIM_NETLIST)/wrb_top.v $(SIM_NETLIST)/wrb_part.v $(PART_SCAN_REPORT) $(TOP_SCAN_REPORTS)
+scan_sim-wrb_top: $(SIM_NETLIST)/$(TOP_LAYOUT).v $(SIM_NETLIST)/wrb_part.v $(PART_SCAN_REPORT) $(TOP_SCAN_REPORTS)
 	python3 scripts/scan_sim.py --netlist $< --netlist $(SIM_NETLIST)/wrb_part.v --top wrb_top \
 	  $(foreach part,$(PART_INSTANCES),--chains $(PART_SCAN_REPORT):$(part)) $(addprefix --chains ,$(TOP_SCAN_REPORTS)) \
 	  --clock reg_clk --hold test_mode=1 --limit $(SCAN_CHAIN_LIMIT) \
@@ -282,9 +289,9 @@ scan_sim-bad:
 	  $(KIT_MODELS) tests/scan_shift_tb.sv
 
 # four-state runs from an unknown start: the top's sources, then the routed netlists of both levels
-XCHECK_RTL = $(TOP_RTL) $(wildcard rtl/models/*.sv tb/cells/*.sv) tests/xcheck_tb.sv
+XCHECK_RTL = $(ECO_TOP_RTL) $(wildcard rtl/models/*.sv tb/cells/*.sv) tests/xcheck_tb.sv
 XCHECK_PART = rtl/wrb_pkg.sv $(SIM_MODELS) $(SIM_NETLIST)/wrb_part.v tests/xcheck_part_tb.sv
-XCHECK_TOP = rtl/wrb_pkg.sv $(SIM_MODELS) $(SIM_NETLIST)/wrb_part.v $(SIM_NETLIST)/wrb_top.v tests/xcheck_tb.sv
+XCHECK_TOP = rtl/wrb_pkg.sv $(SIM_MODELS) $(SIM_NETLIST)/wrb_part.v $(SIM_NETLIST)/$(TOP_LAYOUT).v tests/xcheck_tb.sv
 
 # run, testbench, files
 define xcheck_rules

@@ -6,8 +6,8 @@ FIGURES_LEF ?= $(FIGURES_KIT_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(FIGURES_KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(FIGURES_KIT_LEF)/fakeregfile_64x64.lef
 FIGURES_PART_DEF ?= $(BUILD)/wrb_part/final.def
 FIGURES_PART_SCAN ?= $(BUILD)/wrb_part/reports/scan_chains.txt
-FIGURES_TOP_DEF ?= $(BUILD)/wrb_top/final.def
-FIGURES_TOP_SCAN ?= $(BUILD)/wrb_top/reports/scan_chains_clk.txt $(BUILD)/wrb_top/reports/scan_chains_reg_clk.txt
+FIGURES_TOP_DEF ?= $(BUILD)/$(TOP_LAYOUT)/final.def
+FIGURES_TOP_SCAN ?= $(BUILD)/$(TOP_LAYOUT)/reports/scan_chains_clk.txt $(BUILD)/$(TOP_LAYOUT)/reports/scan_chains_reg_clk.txt
 FIGURES_PART_VIEW ?= $(BUILD)/wrb_part/abstract/wrb_part.lef
 
 .PHONY: figures figures-wrb_part figures-wrb_top flat_timing
@@ -29,14 +29,14 @@ figures-wrb_top:
 	  status=$$?; cat $(FIGURES_OUT)/wrb_top.txt; exit $$status
 
 # flat timing, with {corner} and {mode} filled in by the driver for each session
-FLAT_TOP_NETLIST ?= $(BUILD)/signoff/wrb_top/layout/final.v
+FLAT_TOP_NETLIST ?= $(BUILD)/signoff/$(TOP_LAYOUT)/layout/final.v
 FLAT_PART_NETLIST ?= $(BUILD)/signoff/wrb_part/layout/final.v
-FLAT_TOP_SPEF ?= $(BUILD)/signoff/wrb_top/parasitics/{corner}.spef
+FLAT_TOP_SPEF ?= $(BUILD)/signoff/$(TOP_LAYOUT)/parasitics/{corner}.spef
 FLAT_PART_SPEF ?= $(BUILD)/signoff/wrb_part/parasitics/{corner}.spef
 FLAT_SDC ?= constraints/wrb_top_{mode}.sdc
 FLAT_LIBERTY_DIR ?= $(BUILD)/synth_lib
 FLAT_OUT ?= $(FIGURES_OUT)/flat
-FLAT_TOP_DEF ?= $(BUILD)/wrb_top/final.def
+FLAT_TOP_DEF ?= $(BUILD)/$(TOP_LAYOUT)/final.def
 
 # The router times the flat design in under a minute a session. The open timer runs the same script
 # (FLAT_TIMER = sta -no_splash -threads 1 -exit, FLAT_LEF empty), but had not finished one session after ten minutes.

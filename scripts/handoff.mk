@@ -6,6 +6,9 @@ HANDOFF_MODES := func shift
 HANDOFF_PART_LIB := $(BUILD)/wrb_part/abstract/wrb_part_SS.lib
 .PHONY: handoff
 
+# build folder of a level: the top is handed off with its ECO
+handoff_dir = $(if $(filter wrb_top,$(1)),$(TOP_LAYOUT),$(1))
+
 # Databases are named by their absolute path, which no rule of the flow matches, so a missing one stops the hand-off
 # here instead of starting the flow. The owner of the flow orders the hand-off after the runs that make them.
 HANDOFF_FROM := $(abspath $(BUILD))
@@ -30,8 +33,8 @@ $(2) > $(HANDOFF_LOGS)/$(@F).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(@F).log; e
 $(call handoff_row,$(1),$(2),$(3))
 endef
 
-HANDOFF_ROUTER = env BUILD_DIR=$(BUILD)/$(1) LEVEL=$(1) WORK=$(HANDOFF_LOGS) PART_CELL=wrb_part MACRO_CELL=fakeregfile_64x64 \
-  $(if $(filter wrb_top,$(1)),PART_LIB=$(HANDOFF_PART_LIB)) DATABASE=$(BUILD)/$(1)/final.odb
+HANDOFF_ROUTER = env BUILD_DIR=$(BUILD)/$(call handoff_dir,$(1)) LEVEL=$(1) WORK=$(HANDOFF_LOGS) PART_CELL=wrb_part MACRO_CELL=fakeregfile_64x64 \
+  $(if $(filter wrb_top,$(1)),PART_LIB=$(HANDOFF_PART_LIB)) DATABASE=$(BUILD)/$(call handoff_dir,$(1))/final.odb
 
 # notes that go with the files into the manifest
 NOTE_GDS := the kit has no layout of fakeregfile_64x64: its instances are empty cells of that name
@@ -58,19 +61,19 @@ endef
 # copies of views that the flow writes, each once its level's layout is the one that sign-off extracted
 # level, target, source below the build folder, note
 define handoff_copy
-$(HANDOFF)/$(2): $(HANDOFF_FROM)/$(3) $(HANDOFF_LOGS)/$(1).extracted
+$(HANDOFF)/$(2): $(HANDOFF_FROM)/$(3) $(HANDOFF_LOGS)/$(call handoff_dir,$(1)).extracted
 	$$(call handoff_run,$(BUILD)/$(3),cp $(BUILD)/$(3) $$@,$$($(4)))
 endef
 
 $(eval $(call handoff_copy,wrb_part,wrb_part.gds,wrb_part/final.gds,NOTE_GDS))
-$(eval $(call handoff_copy,wrb_top,wrb_top.gds,wrb_top/final.gds,NOTE_TOP_GDS))
+$(eval $(call handoff_copy,wrb_top,wrb_top.gds,$(TOP_LAYOUT)/final.gds,NOTE_TOP_GDS))
 $(eval $(call handoff_copy,wrb_part,wrb_part.lef,wrb_part/abstract/wrb_part.lef,))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,wrb_part,wrb_part_$(corner).lib,wrb_part/abstract/wrb_part_$(corner).lib,NOTE_PART_LIB)))
 $(eval $(call handoff_copy,wrb_part,wrb_part.v,wrb_part/final.v,NOTE_NETLIST))
-$(eval $(call handoff_copy,wrb_top,wrb_top.v,wrb_top/final.v,NOTE_NETLIST))
+$(eval $(call handoff_copy,wrb_top,wrb_top.v,$(TOP_LAYOUT)/final.v,NOTE_NETLIST))
 $(eval $(call handoff_copy,wrb_part,scan_chains_wrb_part.txt,wrb_part/reports/scan_chains.txt,NOTE_SCAN))
-$(eval $(call handoff_copy,wrb_top,scan_chains_wrb_top_clk.txt,wrb_top/reports/scan_chains_clk.txt,NOTE_SCAN))
-$(eval $(call handoff_copy,wrb_top,scan_chains_wrb_top_reg_clk.txt,wrb_top/reports/scan_chains_reg_clk.txt,NOTE_SCAN))
+$(eval $(call handoff_copy,wrb_top,scan_chains_wrb_top_clk.txt,$(TOP_LAYOUT)/reports/scan_chains_clk.txt,NOTE_SCAN))
+$(eval $(call handoff_copy,wrb_top,scan_chains_wrb_top_reg_clk.txt,$(TOP_LAYOUT)/reports/scan_chains_reg_clk.txt,NOTE_SCAN))
 
 # The sign-off command extracts each level again from its DEF, with via resistance. Its parasitics are handed off,
 # and the views and reports below use them, once the DEF that it read is the final one. Its copy of the DEF marks
@@ -84,31 +87,43 @@ $(HANDOFF_LOGS)/%.extracted: $(HANDOFF_FROM)/%/final.def $(HANDOFF_FROM)/signoff
 	  || { echo "handoff: sign-off's extraction of $* is of another layout; run the sign-off command on the final one"; exit 1; }
 	touch $@
 
-$(HANDOFF)/%.spef: $(HANDOFF_LOGS)/%.extracted
-	@for corner in TT FF; do cmp -s $(BUILD)/signoff/$*/parasitics/SS.spef $(BUILD)/signoff/$*/parasitics/$$corner.spef \
-	  || { echo "handoff: sign-off's $$corner parasitics of $* differ from SS; hand off each corner"; exit 1; }; done
-	$(call handoff_run,$(BUILD)/signoff/$*/parasitics/SS.spef,cp $(BUILD)/signoff/$*/parasitics/SS.spef $@,$(NOTE_SPEF))
+# level, build folder
+define handoff_spef
+$(HANDOFF)/$(1).spef: $(HANDOFF_LOGS)/$(2).extracted
+	@for corner in TT FF; do cmp -s $(BUILD)/signoff/$(2)/parasitics/SS.spef $(BUILD)/signoff/$(2)/parasitics/$$$$corner.spef \
+	  || { echo "handoff: sign-off's $$$$corner parasitics of $(2) differ from SS; hand off each corner"; exit 1; }; done
+	$$(call handoff_run,$(BUILD)/signoff/$(2)/parasitics/SS.spef,cp $(BUILD)/signoff/$(2)/parasitics/SS.spef $$@,$$(NOTE_SPEF))
+endef
+
+$(foreach level,wrb_part wrb_top,$(eval $(call handoff_spef,$(level),$(call handoff_dir,$(level)))))
 
 # views written in the router
 HANDOFF_SCRIPT_INPUTS := scripts/handoff_views.tcl flow/common/settings.tcl flow/common/setup.tcl
 
-$(HANDOFF)/wrb_top.lef: $(HANDOFF_FROM)/wrb_top/final.odb $(HANDOFF_LOGS)/wrb_top.extracted $(HANDOFF_SCRIPT_INPUTS)
-	$(call handoff_run,$(BUILD)/wrb_top/final.odb,$(call HANDOFF_ROUTER,wrb_top) VIEW=lef OUT=$@ $(ROUTER) scripts/handoff_views.tcl,$(NOTE_TOP_LEF))
+$(HANDOFF)/wrb_top.lef: $(HANDOFF_FROM)/$(TOP_LAYOUT)/final.odb $(HANDOFF_LOGS)/$(TOP_LAYOUT).extracted $(HANDOFF_SCRIPT_INPUTS)
+	$(call handoff_run,$(BUILD)/$(TOP_LAYOUT)/final.odb,$(call HANDOFF_ROUTER,wrb_top) VIEW=lef OUT=$@ $(ROUTER) scripts/handoff_views.tcl,$(NOTE_TOP_LEF))
 
-$(HANDOFF)/%.pg.v: $(HANDOFF_FROM)/%/final.odb $(HANDOFF_LOGS)/%.extracted $(HANDOFF_SCRIPT_INPUTS)
-	$(call handoff_run,$(BUILD)/$*/final.odb,$(call HANDOFF_ROUTER,$*) VIEW=netlist OUT=$@ $(ROUTER) scripts/handoff_views.tcl,$(NOTE_PG_NETLIST))
+# level
+define handoff_pg_netlist
+$(HANDOFF)/$(1).pg.v: $(HANDOFF_FROM)/$(call handoff_dir,$(1))/final.odb $(HANDOFF_LOGS)/$(call handoff_dir,$(1)).extracted \
+  $(HANDOFF_SCRIPT_INPUTS)
+	$$(call handoff_run,$(BUILD)/$(call handoff_dir,$(1))/final.odb,$$(call HANDOFF_ROUTER,$(1)) VIEW=netlist OUT=$$@ \
+	  $$(ROUTER) scripts/handoff_views.tcl,$$(NOTE_PG_NETLIST))
+endef
 
-$(HANDOFF)/wrb_top_%.lib: $(HANDOFF_FROM)/wrb_top/final.odb $(HANDOFF_LOGS)/wrb_top.extracted \
+$(foreach level,wrb_part wrb_top,$(eval $(call handoff_pg_netlist,$(level))))
+
+$(HANDOFF)/wrb_top_%.lib: $(HANDOFF_FROM)/$(TOP_LAYOUT)/final.odb $(HANDOFF_LOGS)/$(TOP_LAYOUT).extracted \
   $(HANDOFF_FROM)/wrb_part/abstract/wrb_part_%.lib constraints/wrb_top_func.sdc $(HANDOFF_SCRIPT_INPUTS)
-	$(call handoff_run,$(BUILD)/wrb_top/final.odb with $(BUILD)/signoff/wrb_top/parasitics/$*.spef,$(call HANDOFF_ROUTER,wrb_top) \
-	  VIEW=liberty CORNER=$* SPEF=$(BUILD)/signoff/wrb_top/parasitics/$*.spef OUT=$@ $(ROUTER) scripts/handoff_views.tcl,$(NOTE_TOP_LIB))
+	$(call handoff_run,$(BUILD)/$(TOP_LAYOUT)/final.odb with $(BUILD)/signoff/$(TOP_LAYOUT)/parasitics/$*.spef,$(call HANDOFF_ROUTER,wrb_top) \
+	  VIEW=liberty CORNER=$* SPEF=$(BUILD)/signoff/$(TOP_LAYOUT)/parasitics/$*.spef OUT=$@ $(ROUTER) scripts/handoff_views.tcl,$(NOTE_TOP_LIB))
 
 # level, mode
 define handoff_sdc
-$(HANDOFF)/$(1)_$(2).sdc: $(HANDOFF_FROM)/$(1)/final.odb $(HANDOFF_LOGS)/$(1).extracted constraints/$(1)_$(2).sdc \
+$(HANDOFF)/$(1)_$(2).sdc: $(HANDOFF_FROM)/$(call handoff_dir,$(1))/final.odb $(HANDOFF_LOGS)/$(call handoff_dir,$(1)).extracted constraints/$(1)_$(2).sdc \
   $(HANDOFF_SCRIPT_INPUTS) $(if $(filter wrb_top,$(1)),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_FROM)/wrb_part/abstract/wrb_part_$(corner).lib))
-	$$(call handoff_run,constraints/$(1)_$(2).sdc on $(BUILD)/$(1)/final.odb,$$(call HANDOFF_ROUTER,$(1)) VIEW=sdc MODE=$(2) \
-	  SPEF=$(BUILD)/signoff/$(1)/parasitics/SS.spef OUT=$$@ $$(ROUTER) scripts/handoff_views.tcl,$$(NOTE_SDC))
+	$$(call handoff_run,constraints/$(1)_$(2).sdc on $(BUILD)/$(call handoff_dir,$(1))/final.odb,$$(call HANDOFF_ROUTER,$(1)) VIEW=sdc MODE=$(2) \
+	  SPEF=$(BUILD)/signoff/$(call handoff_dir,$(1))/parasitics/SS.spef OUT=$$@ $$(ROUTER) scripts/handoff_views.tcl,$$(NOTE_SDC))
 endef
 
 $(foreach level,wrb_part wrb_top,$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
@@ -123,9 +138,10 @@ HANDOFF_CLOCK_INPUTS := scripts/clock_report.tcl flow/common/settings.tcl flow/c
 
 # level, corner
 define handoff_clock_corner
-$(HANDOFF_LOGS)/clock_$(1)_$(2).txt: $(HANDOFF_FROM)/$(1)/final.odb $(HANDOFF_LOGS)/$(1).extracted constraints/$(1)_func.sdc \
+$(HANDOFF_LOGS)/clock_$(1)_$(2).txt: $(HANDOFF_FROM)/$(call handoff_dir,$(1))/final.odb $(HANDOFF_LOGS)/$(call handoff_dir,$(1)).extracted \
+  constraints/$(1)_func.sdc \
   $(HANDOFF_CLOCK_INPUTS) $(if $(filter wrb_top,$(1)),$(HANDOFF_FROM)/wrb_part/abstract/wrb_part_$(2).lib)
-	$$(call HANDOFF_ROUTER,$(1)) CORNER=$(2) SPEF=$(BUILD)/signoff/$(1)/parasitics/$(2).spef OUT=$$@ \
+	$$(call HANDOFF_ROUTER,$(1)) CORNER=$(2) SPEF=$(BUILD)/signoff/$(call handoff_dir,$(1))/parasitics/$(2).spef OUT=$$@ \
 	  $(if $(filter SS,$(2)),TREE_OUT=$(HANDOFF_LOGS)/clock_$(1)_tree.txt) $$(ROUTER) scripts/clock_report.tcl \
 	  > $(HANDOFF_LOGS)/clock_$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/clock_$(1)_$(2).log; exit 1; }
 endef
@@ -134,7 +150,7 @@ $(foreach level,wrb_part wrb_top,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(ca
 
 $(HANDOFF)/clock_%.rpt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/clock_%_$(corner).txt)
 	cat $(HANDOFF_LOGS)/clock_$*_tree.txt $^ > $@
-	$(call handoff_row,$(BUILD)/$*/final.odb with $(BUILD)/signoff/$*/parasitics,$(call HANDOFF_ROUTER,$*) \
+	$(call handoff_row,$(BUILD)/$(call handoff_dir,$*)/final.odb with $(BUILD)/signoff/$(call handoff_dir,$*)/parasitics,$(call HANDOFF_ROUTER,$*) \
 	  CORNER=SS|TT|FF $(ROUTER) scripts/clock_report.tcl,$(NOTE_CLOCK))
 
 # Flat timing of both levels, by the project's own script. Its figures may miss (exit 1) and still go into the hand-off;
@@ -145,7 +161,7 @@ HANDOFF_FLAT = python3 -B scripts/flat_timing.py --top-netlist $(FLAT_TOP_NETLIS
   --top-spef '$(FLAT_TOP_SPEF)' --part-spef '$(FLAT_PART_SPEF)' --sdc '$(FLAT_SDC)' --liberty-dir $(FLAT_LIBERTY_DIR) \
   --timer '$(FLAT_TIMER)' $(addprefix --lef ,$(FLAT_LEF)) --out $(HANDOFF_LOGS)/flat
 
-$(HANDOFF)/flat_timing.rpt: $(HANDOFF_FLAT_INPUTS) $(HANDOFF_LOGS)/wrb_part.extracted $(HANDOFF_LOGS)/wrb_top.extracted \
+$(HANDOFF)/flat_timing.rpt: $(HANDOFF_FLAT_INPUTS) $(HANDOFF_LOGS)/wrb_part.extracted $(HANDOFF_LOGS)/$(TOP_LAYOUT).extracted \
   scripts/flat_timing.py scripts/flat_timing.tcl $(wildcard constraints/wrb_top_*.sdc)
 	@mkdir -p $(HANDOFF_LOGS)/flat
 	$(HANDOFF_FLAT) > $(HANDOFF_LOGS)/flat_timing.rpt.log 2>&1; test $$? -le 1 || { cat $(HANDOFF_LOGS)/flat_timing.rpt.log; exit 1; }
