@@ -307,3 +307,23 @@ The drc check ended after 4,462 s:
 The deck found nothing on the layout, so the jog of the 2bdecaf layout is gone, and the row
 ``wrb_top:drc`` is removed. Of the top's checks, only slack is still open. The other checks of the
 whole run were not run on this layout.
+
+The pending row for the setup miss, narrowed to its item
+--------------------------------------------------------
+
+The row that stood for the setup miss was keyed ``wrb_top:slack``, which excused every item of the slack
+check, hold at every corner and both modes included, although its reason explained only setup in
+``func`` at SS. It is now keyed ``wrb_top:slack:setup/func/SS``. The layout of commit 015e88b was rebuilt
+from an empty build folder at commit 089d2e3 (``make THREADS=8 wrb_part wrb_top``, final DEF SHA-1 08c29065
+as before), and ``signoff run signoff/wrb_top.toml --only slack -j 4 --out build/signoff_slack_frozen``
+ran with the narrowed row:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.006017 ns (at least 0), ret_valid[14] to
+   u_ingress.g_lane[14].u_head_gate.u_icg_column1/ENA; 20 of 36452 endpoints miss, by 0.03859 ns in all
+   figures: period_ns=0.909 setup_slack_ns=-0.006017 hold_slack_ns=0.000339
+   SIGNOFF PARTIAL wrb_top (not signed off): 0 passed; open: slack; not run: ...
+
+Only that item failed, and the other 35 items of the check passed under the narrowed row, hold at +0.3 ps
+among them. A new miss in any other item now fails the run.
