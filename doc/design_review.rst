@@ -116,8 +116,9 @@ Second review
        partition would pass 1.0% from ideal pins, and the real drop could exceed 3%.
      - high
      - The top configuration counts each ``wrb_part`` instance at the power of the partition's own
-       sign-off run, which includes its eight macros at 1.2 mW each. This is the sign-off command's
-       default for a hardened block.
+       sign-off run, 67.5 mW, of which 58.1 mW is the macros' Liberty power (about 7.3 mW a macro, above
+       the required 1.2 mW, so the drop is pessimistic; estimate). This is the sign-off command's default
+       for a hardened block.
      - the top's static IR drop check, run on the layout of 909bea8 with each partition at 67.5 mW: it
        failed at 6.35% (VDD) and 7.39% (VSS), so the case was real. With the partition supply pins as
        squares under each stub, the project's quick analysis reads 1.27% and 1.39% (``runs/top-ir.rst``);

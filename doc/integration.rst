@@ -191,10 +191,15 @@ independent and may be asserted and released in either order. The core registers
 through a register port reset, and a register access that is requested during a core reset waits until the
 core leaves reset.
 
-After ``rst_n`` is released, the core leaves reset ``RESET_DELAY`` edges after the first ``clk`` edge that
-samples it high, and ``ret_ready`` rises ``START_WAIT`` cycles later. Lanes may be presented, and
-notifies may start, from the first cycle in which ``ret_ready`` is high. A notify before that cycle is
-ignored without any sign. The edges are tabulated in ``doc/interface.rst`` ("Resets").
+``reg_rst_n`` must stay low across at least two rising ``reg_clk`` edges, and after power-up it must be
+asserted while ``reg_clk`` runs, also where the register port is not used. ``reg_clk`` may stop while
+``reg_req`` and ``reg_ack`` are both low. A request that stays high across a register port reset is made
+again only if its ``reg_ack`` was not sampled high before the reset.
+
+After ``rst_n`` is released, the top's flops are cleared for the last time ``RESET_DELAY`` edges after the
+first ``clk`` edge that samples it high, and ``ret_ready`` rises ``START_WAIT`` cycles later. Lanes may be presented, and
+notifies may start, from the cycle in which ``ret_ready`` first rises after a core reset, or would rise
+with the accept enable at 1. A notify before that cycle is ignored without any sign. The edges are tabulated in ``doc/interface.rst`` ("Resets").
 
 Scan and test pins
 ------------------
@@ -264,8 +269,10 @@ check on the current grid: 1.76% on ``VDD`` and 1.80% on ``VSS``, with each part
 run's power at its square supply pins under the top's M7 stubs (``runs/top-ir.rst``).
 
 Power on the sustained workload at TT was 682.0 mW for the top with its partitions, 540 mW of it in the
-eight partitions at 67.5 mW each (fifth top sign-off run and ``runs/partition-signoff.rst``). These figures
-are estimates, because most of the partitions' power is the register file's typical-only Liberty power.
+eight partitions at 67.5 mW each (fifth top sign-off run and ``runs/partition-signoff.rst``), 58.1 mW of
+each partition's figure the macros' Liberty power (about 7.3 mW a macro, above the required 1.2 mW). These
+figures are estimates, because most of the partitions' power is the register file's typical-only Liberty
+power. The IR drop figures above rest on the same basis, so they are pessimistic.
 
 Hand-off files
 --------------

@@ -383,7 +383,8 @@ Register handshake
 ------------------
 
 The register port is a four-phase handshake on ``reg_clk``. Each phase ends when the other side's level
-has been seen, and the testbench must wait for each level rather than count cycles.
+has been seen, and the testbench must wait for each level rather than count cycles. ``reg_clk`` may stop
+while ``reg_req`` and ``reg_ack`` are both low.
 
 .. list-table::
    :header-rows: 1
@@ -500,8 +501,8 @@ These are the figures that verification checks. ``RESET_DELAY``, ``START_WAIT``,
        that clears the top's flops (see Resets).
    * - ``START_WAIT``
      - 4 cycles
-     - Start-up wait after a core reset, from the first edge at which the top is out of reset to the edge
-       at which ``ret_ready`` first rises.
+     - Start-up wait after a core reset, from the last edge that clears the top (B + D) to the edge at
+       which ``ret_ready`` first rises.
    * - ``ERROR_COUNT_DELAY``
      - 2 cycles
      - An error found in cycle t is in ERRORS from edge t + 2. A stray is found in the cycle in which
@@ -534,24 +535,27 @@ again. With D = ``RESET_DELAY``:
    * - edge
      - at the ports
    * - A + D - 1
-     - ``ret_ready`` is 0 from this edge, so the last lane can be transferred at this edge.
-   * - A + D to B + D - 1
+     - ``ret_ready`` and ``warp_valid`` are 0 from this edge, so the last lane can be transferred at this
+       edge and the last restored warp is on the pins in cycle A + D - 2.
+   * - A + D to B + D
      - The core is in reset. Top flops are cleared at these edges, and partition flops one edge later.
-       ``warp_valid`` is 0 from edge A + D. Notifies are ignored, and no register access is made.
-   * - B + D
+       Notifies are ignored, and no register access is made.
+   * - B + D + 1
      - The core is out of reset. A register request that is held is made from this edge on.
    * - B + D + ``START_WAIT``
      - ``ret_ready`` rises (edge B + 6 with the values above), when the accept enable is 1.
 
-With ``test_mode`` at 1 the core reset synchronizer passes ``rst_n`` straight through. ``ret_ready`` is
-then 0 from edge A, ``warp_valid`` from edge A + 1, and ``ret_ready`` rises at edge B + 4.
+With ``test_mode`` at 1 the core reset synchronizer passes ``rst_n`` straight through. ``ret_ready`` and
+``warp_valid`` are then 0 from edge A, and ``ret_ready`` rises at edge B + 4.
 
-Notifies are taken from the first cycle in which ``ret_ready`` is high and ignored before it. Every lane
-and notify taken before the reset is dropped, unless its restored warp left the pins before edge A + D,
-and the registers return to their reset values.
+Notifies are taken from the cycle in which ``ret_ready`` first rises after a core reset, or would rise
+with the accept enable at 1, and are ignored before it. Every lane and notify taken before the reset is
+dropped, unless its restored warp was on the pins in cycle A + D - 2 or earlier, and the registers return
+to their reset values.
 
 For ``reg_rst_n`` let A' be the first ``reg_clk`` edge that samples it low and B' the first that samples
-it high again.
+it high again. ``reg_rst_n`` must stay low across at least two rising ``reg_clk`` edges. After power-up,
+``reg_rst_n`` must be asserted while ``reg_clk`` runs, also where the register port is not used.
 
 .. list-table::
    :header-rows: 1
@@ -564,13 +568,15 @@ it high again.
    * - A' + 2 to B' + 1
      - The ``reg_clk`` half is in reset. ``reg_ack`` is 0 and no request is registered.
    * - B' + 2
-     - A request presented in the cycle that ends at this edge, or held through the reset, is
-       registered.
+     - A request presented in the cycle that ends at this edge is registered. A request held through the
+       reset is registered again only if ``reg_ack`` was not sampled high for it before the reset.
 
 The core half of the handshake is in reset from two ``clk`` edges after ``clk`` samples ``reg_rst_n``
 low until two edges after it samples it high, so it is out of reset long before edge B' + 2. The core
 registers are not reset by ``reg_rst_n``. ``reg_rdata`` is never reset, and while ``reg_ack`` is high it
-holds the data of the access that ``reg_ack`` acknowledges.
+holds the data of the access that ``reg_ack`` acknowledges. Every rise of ``reg_ack`` acknowledges the
+request that is outstanding, once, also after a register port reset that falls while ``reg_req`` is still
+held high.
 
 Where requests meet
 -------------------
@@ -582,8 +588,10 @@ Where requests meet
    * - requests
      - outcome
    * - several lanes for one position in one cycle
-     - All are stored. Up to the room of the position are granted in the rotating rank order, and the
-       others stay at their ingress heads (HELD counts the cycle). The order of the granted lanes inside
+     - All are stored. Up to the room of the position are granted in rank order, and the others stay at
+       their ingress heads (HELD counts the cycle). A 4-bit start pointer is 0 in cycle B + D after a
+       core reset (B with ``test_mode`` at 1) and advances by one in every cycle. Bus lane i ranks before
+       bus lane j when (i - start) mod 16 < (j - start) mod 16. The order of the granted lanes inside
        the queue is free. Each lane with another ahead of it in the queue is written and counted one
        cycle later.
    * - a notify and a return for one slot in one cycle
@@ -593,8 +601,10 @@ Where requests meet
    * - a return before its slot's notify
      - As for one cycle, it is a stray that is discarded and counted.
    * - a notify for a slot armed at the top
-     - Counted in ERRORS. The notify takes effect, the slot restarts with the new mask, and the outcome
-       for that slot is undefined until it is released. Other slots are not affected.
+     - Counted in ERRORS. The notify takes effect, and the slot restarts with the new mask. Lanes of the
+       old warp that a partition counts after the notify's edge 3 count toward the new warp, whose outcome
+       is then undefined. When there are none, the new warp is restored as usual. Other slots are not
+       affected.
    * - a notify for a finished slot before its restored warp is on the pins
      - Counted as above while the slot is still armed at the top, that is, not yet picked, and not
        counted after the pick. The outcome for that slot is undefined. In a partition a notify wins over
@@ -604,7 +614,7 @@ Where requests meet
        the slot has already been released, the return is a stray.
    * - a return of a lane whose mask bit is 0
      - Not counted. The outcome for that slot is undefined. A slot that never completes is recovered by a
-       new notify (counted) or a core reset.
+       core reset, or by a new notify (counted), which is handled as a notify for a slot armed at the top.
    * - several finished warps
      - One is picked per cycle, the first finished slot at or after the slot that follows the last pick
        (slot 0 after reset), counting upward and wrapping from 63 to 0. For example, with the last pick
@@ -613,19 +623,22 @@ Where requests meet
    * - release while the release enable is 0
      - No warp is picked. Finished warps keep their state, WAITING counts every cycle, and they are
        released in round-robin order once the enable is 1. ``warp_valid`` is 0 once ``reg_ack`` has
-       risen for the write that clears the enable.
+       risen for the write that clears the enable, when the ``reg_clk`` period is at least 2.5 ``clk``
+       periods (5.5 at the nominal clocks).
    * - lanes while the accept enable is 0
      - ``ret_ready`` is 0 once ``reg_ack`` has risen for the write that clears the enable. Lanes already
        taken are admitted as usual.
    * - a lane or notify during a core reset or the start-up wait
      - No lane is transferred, and a notify is ignored.
    * - a register access during a core reset
-     - The access waits and is made at edge B + D or later, on the reset values. An access already made
+     - The access waits and is made at edge B + D + 1 or later, on the reset values. An access already made
        completes with the data read before the reset. A write made before edge A + D is overwritten by
        the reset.
    * - a register access during a register port reset
      - An access already made stands and its acknowledge is lost, unless ``reg_ack`` rises before edge
-       A' + 2. A request still held after the reset is made again, with the same result.
+       A' + 2. A request still held after the reset whose acknowledge was lost is made again, with the
+       same result. A request whose ``reg_ack`` the requester sampled high before the reset is not made
+       again.
    * - a read of a counter while it counts
      - The value is the one at the ``clk`` edge of the access, which lies after ``reg_req`` is first
        sampled and before ``reg_ack`` rises. Which increments fall before it is free within that window.

@@ -241,9 +241,9 @@ buffer is handled in one of three ways:
 
 Granted lanes go to all eight partitions on the broadcast (``ln_pos``, ``ln_slot``, ``ln_data``).
 Only ``ln_valid`` and ``ln_load`` differ by partition, so a partition needs no identity input. Lanes
-that request one position in one cycle are ranked in a rotating bus-lane order. A 4-bit start pointer advances by one in
-every cycle, and lane i ranks before lane j when (i - start) mod 16 < (j - start) mod 16. A lane is
-granted when its rank is below the room of its position. Strays take part in the rank in the cycle in
+that request one position in one cycle are ranked in the rotating bus-lane order that the interface
+document defines, with its start pointer and start value. A lane is granted when its rank is below the
+room of its position. Strays take part in the rank in the cycle in
 which they are discarded, so that the armed lookup runs beside the rank and not in front of it. A lane
 ranked behind a stray can therefore wait one cycle longer, which happens only after a protocol error.
 
@@ -321,14 +321,17 @@ carries an error to the top (R9).
   so it never reaches a queue or a count. This covers returns of released slots and returns of old
   warps after a core reset. A stray is counted and discarded when it reaches admission before its slot is
   armed again. It reaches admission in the cycle after it is presented when its ingress buffer holds no
-  earlier lane. A stray that waits behind a held lane until its slot is notified again is taken as a
-  lane of the new warp, and the outcome of that warp is undefined.
+  earlier lane. A stray that waits behind a held lane until its slot is notified again is still
+  discarded and counted.
 * A notify for a slot that is armed at the top is counted. It takes effect, so the slot restarts with
-  the new mask, and the outcome for that slot is undefined until it is released.
+  the new mask. Each partition stores the new slice, arms the slot and clears its count at the notify's
+  edge 3, and a notify wins over a count of its slot at one edge. Lanes of the old warp that a partition
+  counts after the notify's edge 3 count toward the new warp, whose outcome is then undefined. When there
+  are none, the new warp is restored as usual.
 * A second return of one lane within a warp, and a return of a lane whose mask bit is 0, are not
   detected. The payload is written and counted, so the slot may be released early, late or never, and the
-  outcome is undefined for that slot only. A slot that never completes is recovered by notifying it again
-  (counted as an error) or by a core reset.
+  outcome is undefined for that slot only. A slot that never completes is recovered by a core reset, or
+  by notifying it again (counted as an error), which is handled as a notify for an armed slot above.
 
 Register port
 -------------
@@ -341,6 +344,12 @@ register, and a read loads a held read data register. The core half then sets it
 which is synchronized back into ``reg_clk``. The ``reg_ack`` flop follows the synchronized acknowledge,
 and ``reg_rdata`` is loaded from the held read data at the edge at which ``reg_ack`` rises. The held read
 data is stable from the access until the next access, which cannot start before ``reg_ack`` has fallen.
+
+A flop of the ``reg_clk`` half records that ``reg_ack`` has been sampled high while ``reg_req`` is high,
+and clears when ``reg_req`` is sampled low. While it is set the request flop cannot rise again, so a
+request that the requester has seen acknowledged is made once, whatever resets follow. The flop has no
+reset, because a register port reset must not clear it. A low ``reg_req`` clears it, which is why
+``reg_rst_n`` must be asserted while ``reg_clk`` runs after power-up.
 
 The core registers hold an accept enable, a release enable, a counter of cycles with a held ingress
 head, a counter of cycles with a finished warp waiting, and the error counter. No register clears on a
@@ -369,21 +378,26 @@ in ``clk`` for the request synchronizer and acknowledge level of the core half. 
 never reset.
 
 A core reset alone clears the ingress buffers, the occupancy copies, the queues, the slot state, the
-release pipeline and the core registers (both enables back to 1, counters to 0). ``ret_ready`` takes the
-reset one stage earlier than the logic behind it, so it is low from the cycle before the first edge that
-clears the ingress, and no lane is transferred at an edge that clears it. ``warp_valid`` is low while the core is in
-reset, and notifies are ignored. No register access starts, and an access already made completes with
+release pipeline and the core registers (both enables back to 1, counters to 0). ``ret_ready`` and
+``warp_valid`` both take the reset one stage earlier than the logic behind them, from the synchronizer's
+output ahead of the top's reset register. ``ret_ready`` is therefore low from the cycle before the first
+edge that clears the ingress, and no lane is transferred at an edge that clears it. ``warp_valid`` is
+low from the same edge, while the core is in reset, and notifies are ignored. No register access starts, and an access already made completes with
 the data read before the reset, because ``rst_n`` does not reset the core half of the handshake (R5).
 
 After a core reset ends, ``ret_ready`` stays low for the start-up wait (``START_WAIT`` cycles), so that
-every partition is out of reset before the first lane or notify can reach it. Notifies may start once
-``ret_ready`` first rises. The edges are given in the interface document.
+every partition is out of reset before the first lane or notify can reach it. Notifies may start in
+the cycle in which ``ret_ready`` first rises after a core reset, or would rise with the accept enable at
+1. The edges are given in the interface document.
 
 A register port reset alone returns both halves of the handshake to idle with ``reg_ack`` low, and the
 core registers keep their values. An access that the core had already made stands, and its acknowledge is
 lost unless it reaches ``reg_ack`` before the ``reg_clk`` half enters reset. A request still held after
-the reset is made again. Because the held read data is never reset, ``reg_rdata`` holds the data of the
-access whenever ``reg_ack`` is high.
+the reset is made again, with the same result, when its acknowledge was lost. A request whose ``reg_ack``
+the requester had sampled high before the reset is not made again, so every rise of ``reg_ack`` belongs
+to the request that is outstanding. ``reg_rst_n`` must stay low across at least two rising ``reg_clk``
+edges, so that both halves see the reset. Because the held read data is never reset, ``reg_rdata`` holds
+the data of the access whenever ``reg_ack`` is high.
 
 In ``shift`` every reset synchronizer is bypassed by ``test_mode``, so the reset pins reach the flops
 directly.
@@ -609,8 +623,10 @@ standard cell draws current.
 The top's analysis must carry the partitions' own power as a load at their power pins, or the mesh sees
 only the spine's cells and passes easily while the real drop across both levels exceeds 3%. The top
 configuration therefore counts each ``wrb_part`` instance at the power of the partition's own sign-off
-run on the workload, which includes its eight macros at 1.2 mW each (estimate). That is the sign-off
-command's default for a hardened block, and the top's limits give no other figure for it. The results
+run on the workload, 67.5 mW, of which 58.1 mW is the macros' Liberty power (about 7.3 mW a macro, above
+the required 1.2 mW, so the drop is pessimistic; estimate). The partition's own analysis counts its macros
+at the same Liberty power. That is the sign-off command's default for a hardened block, and the top's
+limits give no other figure for it. The results
 and the division of the drop between the layers are recorded in runs/top-ir.rst.
 
 Port budgets
