@@ -243,8 +243,8 @@ $(CHECKS)/depth%/wrb_pkg.sv: rtl/wrb_pkg.sv
 	sed 's/\(STAGE_DEPTH *= *\)[0-9][0-9]*;/\1$*;/' $< > $@
 	grep -q 'STAGE_DEPTH *= *$*;' $@
 
-depth-%: $(CHECKS)/depth%/wrb_pkg.sv FORCE
-	python3 scripts/bench_runs.py --design designs/wrb_top.json --package $< --files $(CHECKS)/depth$*/files.f \
+depth-%: $(CHECKS)/depth%/wrb_pkg.sv $(ECO_SRC)/applied FORCE
+	python3 scripts/bench_runs.py --design designs/wrb_top_eco.json --package $< --files $(CHECKS)/depth$*/files.f \
 	  --sim "$(call SIM,wrb_tb,$(CHECKS)/depth$*/files.f)" --out $(CHECKS)/depth$* --jobs $(THREADS) \
 	  $(wildcard $(BENCH_MODELS))
 
