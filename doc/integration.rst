@@ -336,14 +336,11 @@ flat report.
 What was not run or not signed off
 ----------------------------------
 
-* The top is not signed off. Its sign-off run of the layout of commit 2bdecaf ended ``SIGNOFF FAIL wrb_top
-  (not signed off): 26 passed; failed: routing, drc; open: slack``: setup misses by 11.1 ps at SS on eight
-  broadcast paths into ``u_part1``, and one jog on M6 in the clock net ``clock_gates1_clk`` breaks the
-  rule that M6 may not bend (``runs/top-signoff.rst``). Hold, IR drop and every other check pass. The
-  partition's run passed (``runs/partition-signoff.rst``). The later layout of commit 015e88b has no jog
-  (its routing and drc checks pass) and misses setup by 6.0 ps on 20 endpoints, with hold met; its slack, routing
-  and drc checks ran alone, not as a whole run, and the hand-off views and the figures of this document
-  were not written again for it.
+* The top is not signed off. The top that is delivered, the routed top with the register port ECO, ended
+  its whole sign-off run ``SIGNOFF OPEN wrb_top_eco (not signed off): 30 passed; open: slack``: setup
+  misses by 6.0 ps at SS on 20 endpoints (lane clock gate enables and the broadcast from the lane head
+  registers), and hold, routing, drc, lvs, IR drop and every other check pass (``runs/top-eco.rst``). The
+  partition's run passed (``runs/partition-signoff.rst``). The hand-off views are of the top with the ECO.
 * The insertion delay limit of 590 ps is missed (``runs/own-checks.rst``, ``signoff/pending``).
 * The register file ``fakeregfile_64x64`` has an abstract and a typical-only timing view. Both GDS hold
   an empty cell in its place, so chip DRC and LVS need the memory's own layout. Every timing figure

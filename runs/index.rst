@@ -582,3 +582,43 @@ in this history, and ``runs/top-route.rst`` says which scripts they used.
      - 0 (deck)
      - -
      - top-signoff
+   * - partition rebuilt and signed off whole
+     - 1b8669a
+     - sign-off (whole)
+     - +19.7
+     - 0.00
+     - +5.1
+     - -
+     - 0 (deck)
+     - 4,933
+     - partition-signoff
+   * - frozen top rebuilt, slack check with the narrowed pending row
+     - 71e7b31
+     - sign-off (slack)
+     - -6.0
+     - -0.04
+     - +0.3
+     - -
+     - -
+     - -
+     - top-signoff
+   * - register port ECO on the frozen top, flow
+     - 089d2e3
+     - ECO, final
+     - -4.8
+     - -0.03
+     - +2.8
+     - -
+     - 0
+     - 19,484
+     - top-eco
+   * - register port ECO, whole sign-off run
+     - 0a90bf3
+     - sign-off (whole)
+     - -6.0
+     - -0.04
+     - +0.3
+     - -
+     - 0 (deck)
+     - 19,484
+     - top-eco

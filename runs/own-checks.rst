@@ -195,10 +195,64 @@ The latest clock pin is 10.9 ps later than on the layout of 2bdecaf and skew 14.
 repair's closing steps may move late registers' clocks, and the ECO's clock rounds started from another
 routing; which of these moved the latest pin was not traced.
 
+Top with the register port ECO
+------------------------------
+
+On the layouts rebuilt at commit 0a90bf3 (partition and frozen top from an empty build folder, the top with
+the ECO of ``runs/top-eco.rst``), with the checks pointed at the top with its ECO:
+
+* ``make figures`` passes every figure: partition hold buffers 5.53%, SLVT 4.64%, utilization 52.16%,
+  longest chain 353 flops; top hold buffers 9.24% (1,800.3 of 19,484.0 um2), SLVT 19.66% of 156,261 cells,
+  channels 10.476 um, margins 5.184 um, 133 chains of at most 458 flops.
+* ``make scan_sim`` gives ``SCAN PASS 14 chains, 706 edges`` and ``SCAN PASS 133 chains, 916 edges``, with
+  the register clock's chain at 80 flops, the ``acknowledged`` flop behind the request flop.
+* ``make xcheck`` gives XCHECK PASS for its three runs, the RTL run on the patched sources.
+* ``make floorplan_check`` passes.
+* ``make THREADS=2 depths`` passes 11 of 12 runs at depth 2 and 12 of 12 at depth 4 on the patched sources.
+  At depth 2 the ``collisions`` run fails ("777 cycles with a lane refused while pairs and triplets fit
+  their queues"): its triplet patterns send three lanes into one queue, which takes two at that depth. The
+  frozen sources fail the same way. The miss is listed in ``signoff/pending``.
+
+``make THREADS=4 flat_timing`` on the parasitics of the top's whole sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top with the ECO
+     - frozen top, same session
+   * - flat_setup
+     - miss: -6.7 ps (TNS -83.6 ps)
+     - miss: -5.8 ps (TNS -27.8 ps)
+   * - flat_hold
+     - pass: +0.4 ps at FF
+     - pass: +0.4 ps at FF
+   * - flat_insertion
+     - miss: 669.8 ps
+     - miss: 669.8 ps
+   * - flat_skew
+     - pass: 46.9 ps over 48,791 pins
+     - pass: 46.9 ps
+   * - flat_port_hold
+     - pass: none of 2,835 ports
+     - pass
+
+The frozen column read the frozen top's parasitics from ``signoff run signoff/wrb_top.toml --only slack``
+(``FLAT_TOP_NETLIST=build/signoff_slack_frozen/layout/final.v``). On the top with the ECO, 26 ``warp_data``
+outputs miss by 0.3 to 6.7 ps besides the three lane clock gate enables that miss on both. The budgets of
+the top's ports are taken from the top register whose clock arrival is nearest the mean: that is
+``u_release.g_part[0].data[268]`` (644.73 ps) on the top with the ECO and
+``u_ingress.g_lane[7].head_payload[65]`` (644.81 ps) on the frozen top, where the mean moved by 0.08 ps.
+With derated clock paths the output budget follows the branch of the reference register, so the choice
+between two registers 0.08 ps apart moves the warp outputs by several picoseconds. The sign-off command's
+own port budgets find no output miss on either layout.
+
 Hand-off
 --------
 
-``make THREADS=4 handoff`` on the same layouts took 427 s and wrote 27 files into build/handoff with a
+``make THREADS=2 handoff`` on the top with the ECO and the partition above wrote 27 files again, with the
+top's views from ``build/wrb_top_eco`` and the sign-off run of ``wrb_top_eco``. On the layouts of commit
+015e88b, ``make THREADS=4 handoff`` took 427 s and wrote 27 files into build/handoff with a
 manifest (``build/handoff/manifest.csv``): GDS of the partition and of the top with the partitions merged,
 LEF, Liberty at SS, TT and FF of both levels (each corner in a session of its own), netlists with and
 without supplies, one SPEF for each level (sign-off's rules hold one model, so it serves every corner),

@@ -164,3 +164,15 @@ wrb_part``, 25 minutes) and gave the same layout and flow figures. Its whole sig
 .. code-block:: text
 
    SIGNOFF PASS wrb_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The partition was rebuilt from an empty build folder at commit 1b8669a (``make THREADS=8 wrb_part``, back
+end unchanged since 992f367), and ``signoff run signoff/wrb_part.toml -j 6 --record`` ran whole on it
+again, before the top's run with the register port ECO:
+
+.. code-block:: text
+
+   figures: bench_transfers_per_cycle=0.9845 synth_cells=25807 ... cell_area_um2=4933.5 power_mw=67.453
+            period_ns=0.909 setup_slack_ns=0.019677 hold_slack_ns=0.00512 timed_endpoints=22324 ...
+   SIGNOFF PASS wrb_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure equals the recorded one, and ``runs/signoff.csv`` is unchanged for ``wrb_part``.
