@@ -203,7 +203,8 @@ floorplan_check: $(BUILD)/wrb_part/detail_place.odb
 	python3 -B scripts/check_floorplan.py --placed wrb_part $(BUILD)/wrb_part/detail_place.def $(addprefix --lef ,$(PLATFORM_LEF))
 
 clean:
-	rm -rf $(BUILD)/synth_part $(BUILD)/synth_top $(BUILD)/wrb_part $(BUILD)/wrb_top
+	rm -rf $(BUILD)/synth_part $(BUILD)/synth_top $(BUILD)/wrb_part $(BUILD)/wrb_top \
+	  $(BUILD)/eco_src $(BUILD)/synth_top_eco $(BUILD)/wrb_top_eco
 
 FORCE:
 
